@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each row is a case that failed on the plan as first written, with the fix now in the specification and the test or run that covers it. Rows R15 to R18 come from a second reading of the plan. A test named here is a run of the top-level testbench (``+test=NAME``) or a step of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Regeneration was triggered only when ``slot_dl`` fell. With DDDSU or all-downlink slots, the last report of a downlink slot arrives after the next ``slot_start`` with ``slot_dl`` still high, so only one slot in five regenerated.
+     - serious
+     - A downlink period also ends at ``slot_start`` while ``slot_dl`` was high. The first end-of-symbol report after either end starts one regeneration.
+     - ``workload`` (DDDSU, REGEN_COUNT 4 per pattern), ``all_downlink``
+   * - R2
+     - ``rst_core_n`` stopped the dividers, which restarted on whatever edge the synchronizer released. One chain's clk_div2 could sit one core cycle off the register master's, leaving 134 ps of the AXI budget, which STA can't see.
+     - serious
+     - Dividers run free through every reset. ``div_sync`` loads the phase. A disagreeing pulse after reset is not applied and sets a sticky phase error.
+     - ``reset_core`` (phase kept across a lone core reset), ``div_sync``
+   * - R3
+     - ``rst_div2_n`` clearing asynchronously 15 ps before a core edge could leave a core register beside it metastable, and a bad bank bit could steer later writes into the active bank.
+     - serious
+     - Lone domain resets are synchronized and act synchronously. Only ``rst_core_n`` clears asynchronously.
+     - sign-off timing and crossings in both modes, ``reset_div2`` (assertion stepped over each cycle of a write transfer)
+   * - R4
+     - A weight written during a regeneration built one setting half from the old row and half from the new.
+     - serious
+     - The regenerator copies the thresholds and the weight row at level select.
+     - ``regen_weights``
+   * - R5
+     - Delay cells on the core root to balance the divided trees put core insertion at 350 to 438 ps against 350.
+     - serious
+     - No delay cells on the core path. The divided trees are built shallower and land 0 to 60 ps after the core sinks.
+     - clock tree stage and the skew report at SS and FF (not built yet)
+   * - R6
+     - In shift mode the divided muxes passed ``scan_clk`` straight through, so the divided trees arrived about 59 ps earlier than in func, and hold fixed in func failed in shift.
+     - serious
+     - The divided muxes take their test clock from the core mux output through a cell matched to the divider flop.
+     - sign-off hold in ``shift`` at FF, skew report in both modes (not built yet)
+   * - R7
+     - The outline was sized from a netlist without scan. The swap to scan flops adds about 330 um2, taking a 54% start to about 56.4%.
+     - serious
+     - The outline is sized with every flop counted at its scan-flop area.
+     - floorplan check of the placed design (utilization)
+   * - R8
+     - The output shift was copied at ``slot_start`` while the bank and setting travelled with each output, so outputs at a boundary mixed old coefficients with the new shift.
+     - minor
+     - The shift joins the bank and setting in the per-output tag.
+     - ``boundary``
+   * - R9
+     - After ``rst_div4_n`` alone the averager ran on default configuration for the rest of the slot.
+     - minor
+     - The averager reloads its configuration copy from the registers during its post-reset clear.
+     - ``reset_div4``
+   * - R10
+     - The kit's ``fakeregfile_128x64`` model is one-port while its LEF and Liberty are two-port.
+     - minor
+     - The project's own two-port model with the LEF's pins, named as the macro's model. Write mask tied high.
+     - sign-off macros check, every bench run (history read and write in one cycle)
+   * - R11
+     - The slice used a coefficient for I then Q, but the macro's read data changes on the next enabled cycle, which may be a shadow write.
+     - minor
+     - The coefficient is registered for both products.
+     - ``workload`` (regenerations during full-rate traffic)
+   * - R12
+     - Latency counted from the older sample of a pair left one cycle of margin.
+     - minor
+     - Latency is counted from ``x[2m]``, the newest sample an output uses.
+     - ``workload`` (``latency_cycles``)
+   * - R13
+     - With ``SLICES`` = 6 the mirror ``t`` to ``63-t`` wrote taps that do not exist and left taps 24 to 39 unwritten.
+     - minor
+     - Mirror to ``8 x SLICES - 1 - t``, and ``2 x SLICES`` schedule steps.
+     - model unit tests at 6, 7 and 8, bench at ``SLICES`` 6 and 7 (own make target)
+   * - R14
+     - A clock-gate test enable tied to ``scan_en`` and held at 1 in the flow left gated registers untimed, so shift paths got no hold repair.
+     - minor
+     - The flow leaves ``scan_en`` free and holds only ``scan_mode``.
+     - flow SDC variant, sign-off hold in ``shift`` at FF (not built yet)
+   * - R15
+     - Reset release one cycle apart, or one dropped sample, put one antenna on the opposite decimation phase until the next core reset. Outputs were offset by one input sample, 44 degrees at 15 MHz.
+     - serious
+     - Pairing starts at the first sample at or after ``slot_start`` and realigns there every slot. An open pair at ``slot_start`` is abandoned.
+     - ``uplink_first`` (odd-length slot), ``boundary``
+   * - R16
+     - An input that stopped after the first sample of a pair held that output in flight for ever. Its bank could never be written, so regeneration never ended and AXI accesses to the shape window and the direct write hung.
+     - serious
+     - A pair whose second sample does not come within 48 core cycles is abandoned and releases its bank.
+     - ``boundary`` (input gap), ``regen_weights``
+   * - R17
+     - Nothing cleared the shadow complete flag, so after a lone ``rst_div2_n`` during a second regeneration, or after a swap, a half-written or older bank could be swapped in.
+     - serious
+     - The flag is kept in the core domain. Every data write and every swap clear it, and it is set only when the last write has landed.
+     - ``reset_div2``, ``direct_write``
+   * - R18
+     - At an uplink to downlink boundary ``slot_dl`` rises with ``slot_start``, so the rule saw the end of a downlink period and a DDDSU pattern got five regenerations.
+     - serious
+     - At ``slot_start`` the rule uses ``slot_dl`` of the previous core cycle. The interface specification states that ``slot_dl`` changes with ``slot_start``.
+     - ``uplink_first``, ``workload``
+
+Not a fault but a stated assumption: the report source spaces reports at least two clk_div4 cycles apart, and a symbol's reports arrive after that symbol has ended at the slot timing port. Both are in the integration notes.

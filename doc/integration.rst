@@ -1,0 +1,57 @@
+Integration notes
+=================
+
+Myna-GBF is placed four times in the radio unit's ASIC, once per receive antenna. Each copy is one hard macro, ``myna_gbf``, with its own clock pins and no shared logic. These notes list what the chip must provide for the block to work as the specification says.
+
+Clocks
+------
+
+- ``clk_core`` comes from the chip PLL at 1.125 GHz. The block builds clk_div2 and clk_div4 itself. The four copies, the FFT block's report port and the register master must run their divided clocks from the same PLL output, in one phase.
+- Insertion delay from the ``clk_core`` pin is at most 350 ps to core registers and 420 ps to divided-clock registers, so that the copies balance with the other receive chains. The chip's tree should deliver ``clk_core`` to the four copies' pins with matched delay.
+- ``scan_clk`` is used only in scan shift.
+
+Divider phase
+-------------
+
+- The clock controller sends one ``div_sync`` pulse, synchronous to ``clk_core``, to all four copies, to the report source and to the register master. When the pulse is captured at core edge E, edge E+1 is a common rising edge of clk_div2 and clk_div4.
+- After power-up ``div_sync`` must be pulsed at least once while ``rst_core_n`` is asserted. Until then the divided clocks have an unknown phase.
+- A later pulse that disagrees with a copy's running phase is not applied and sets ``STATUS.phase_error``. Software should treat it as a chip clocking fault.
+
+Resets
+------
+
+- ``rst_core_n`` resets the whole block. Hold it for at least 16 ``clk_core`` cycles. The divided domains leave reset after the core domain, clk_div2 first.
+- ``rst_div2_n`` and ``rst_div4_n`` reset one divided domain alone. Hold them for at least 4 cycles of their own clock.
+- The registers return to their reset values after ``rst_div2_n``, so software must program them again before the next slot boundary.
+
+Report source
+-------------
+
+- The FFT block's report port runs on the divided clock at a quarter of ``clk_core``, in phase with the block's clk_div4.
+- Reports must be at least two clk_div4 cycles apart. A report in the cycle after another is dropped and counted in ``DROP_COUNT``.
+- A symbol's reports must reach the block after that symbol has ended at the slot timing port. The regeneration trigger relies on this.
+- The report with the programmed last PRB index ends a symbol and must be sent for every downlink symbol.
+
+Slot timing
+-----------
+
+- ``slot_start`` is a one-cycle pulse on ``clk_core`` at every slot boundary, common to the four copies. The four copies realign their decimation phase at each ``slot_start``, so it must reach them in the same cycle.
+- ``slot_dl`` gives the direction of the current symbol and changes in the same cycle as ``slot_start`` at a slot boundary.
+
+Samples
+-------
+
+- Input samples come from the front end beyond the JESD204 macros, with 580 ps of the 889 ps cycle used outside the block. Output samples likewise leave 309 ps for the block.
+- Samples must be at least 8 core cycles apart. The nominal rate is one every 9.155 cycles.
+- Outputs are zero until the first bank swap after the core reset.
+
+Registers
+---------
+
+- AXI4-Lite on clk_div2, 710 ps in and out.
+- Configuration that other domains use takes effect at the next slot boundary.
+
+Power
+-----
+
+- The block's own static IR drop is kept within its share of the 3% limit. The chip's grid must feed M9 above the block.

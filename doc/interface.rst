@@ -1,0 +1,407 @@
+Myna-GBF interface
+==================
+
+This is what is seen at the ports and registers of ``myna_gbf``. Behaviour behind them is in the Myna-GBF specification.
+
+Ports
+-----
+
+Every input is captured by a port register, and every output comes from one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Budget
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     -
+     - 1.125 GHz core clock from the chip PLL
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - 100 MHz scan shift clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - 0.889 ns max delay
+     - block reset, active low
+   * - ``rst_div2_n``
+     - in
+     - 1
+     - async
+     - south
+     - 0.889 ns max delay
+     - clk_div2 domain reset, active low
+   * - ``rst_div4_n``
+     - in
+     - 1
+     - async
+     - south
+     - 0.889 ns max delay
+     - clk_div4 domain reset, active low
+   * - ``div_sync``
+     - in
+     - 1
+     - clk_core
+     - south
+     - 445 ps input
+     - divider phase pulse
+   * - ``smp_in_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - 580 ps input
+     - input sample valid
+   * - ``smp_in_data``
+     - in
+     - 32
+     - clk_core
+     - west
+     - 580 ps input
+     - I in bits 31:16, Q in bits 15:0
+   * - ``smp_out_valid``
+     - out
+     - 1
+     - clk_core
+     - west
+     - 580 ps output
+     - output sample valid, one cycle
+   * - ``smp_out_data``
+     - out
+     - 32
+     - clk_core
+     - west
+     - 580 ps output
+     - I in bits 31:16, Q in bits 15:0, held until the next output
+   * - ``slot_start``
+     - in
+     - 1
+     - clk_core
+     - north
+     - 445 ps input
+     - one-cycle pulse at each slot boundary
+   * - ``slot_dl``
+     - in
+     - 1
+     - clk_core
+     - north
+     - 445 ps input
+     - 1 while the current symbol is downlink
+   * - ``leak_valid``
+     - in
+     - 1
+     - clk_div4
+     - north
+     - 1.6 ns input
+     - leakage report valid, one clk_div4 cycle
+   * - ``leak_power``
+     - in
+     - 24
+     - clk_div4
+     - north
+     - 1.6 ns input
+     - leakage power, unsigned
+   * - ``leak_prb``
+     - in
+     - 9
+     - clk_div4
+     - north
+     - 1.6 ns input
+     - PRB index
+   * - ``s_axi_*``
+     - both
+     - 117
+     - clk_div2
+     - east
+     - 710 ps input and output
+     - AXI4-Lite slave, listed below
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - south
+     - 5 ns in shift
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 5 ns in shift
+     - scan mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - scan_clk
+     - south
+     - 5 ns in shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan_clk
+     - south
+     - 5 ns in shift
+     - chain outputs, 0 while ``scan_mode`` is 0
+
+The AXI4-Lite signals are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. The protection signals are not used and have no ports. Every response is OKAY.
+
+Sample ports
+~~~~~~~~~~~~
+
+There is no backpressure. Input samples are accepted, ignored or dropped as the specification's section on input and pairing says. The sample in the same cycle as ``slot_start`` belongs to the new slot. ``smp_out_valid`` is high for one core cycle per output, and outputs come in order, at most one every 8 core cycles.
+
+Slot timing
+~~~~~~~~~~~
+
+``slot_start`` is a one-cycle pulse, at least 16 core cycles apart. At a slot boundary ``slot_dl`` takes the new slot's first symbol direction in the same cycle as ``slot_start``. Within a slot it may fall once, at the switch from downlink to uplink symbols.
+
+Leakage reports
+~~~~~~~~~~~~~~~
+
+One report per ``leak_valid`` cycle. Reports must be at least two clk_div4 cycles apart. Of two reports in adjacent cycles the second is dropped and counted, and has no effect at all (it can't end a symbol).
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave serves one transaction at a time.
+
+- A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high. ``s_axi_awready`` and ``s_axi_wready`` are then high together for one cycle. The slave does not take an address before its data.
+- A read is accepted with ``s_axi_arready`` when no write is being accepted in the same cycle. When a read and a write are offered in the same cycle, the write is served first, so a read of the same register returns the written value.
+- The next transaction is accepted only after the response of the last has been taken (``s_axi_bready`` or ``s_axi_rready``).
+- The response of a write to ``SHAPE_CMD`` or ``DIRECT_WR`` waits until the command has been carried out, as described below.
+- Bytes are written as ``s_axi_wstrb`` selects. ``DIRECT_WR`` and ``SHAPE_CMD`` act only on a write with all four strobes set, and ignore any other write.
+- Reads of unmapped addresses return 0, and writes to them or to read-only fields are ignored. The low two address bits are ignored.
+- While the clk_div2 domain is in reset all ready and valid outputs are low. A transaction offered in the first clk_div2 cycle after the reset ends is accepted.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D47_0100
+     - block identifier and version 1.0
+   * - 0x004
+     - ``BUILD``
+     - RO
+     - 0x0000_4008
+     - [3:0] ``SLICES``, [15:8] taps ``T``
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0x3
+     - [0] ``regen_enable``, [1] ``swap_enable``
+   * - 0x010
+     - ``SETTING``
+     - RW
+     - 0
+     - [1:0] bandwidth setting used by the filter
+   * - 0x014
+     - ``OUT_SHIFT``
+     - RW
+     - 19
+     - [4:0] output shift ``s``
+   * - 0x018
+     - ``SUBBAND``
+     - RW
+     - 0x00AB_0064
+     - [8:0] first uplink PRB ``lo`` (100), [24:16] last uplink PRB ``hi`` (171)
+   * - 0x01C
+     - ``AVG_CFG``
+     - RW
+     - 0x0000_0804
+     - [3:0] ``alpha`` (4), [15:8] edge width ``N`` (8)
+   * - 0x020
+     - ``LAST_PRB``
+     - RW
+     - 272
+     - [8:0] PRB index ``L`` that ends a symbol
+   * - 0x024, 0x028, 0x02C
+     - ``THRESH0`` to ``THRESH2``
+     - RW
+     - 0xFFFF_FFFF
+     - level thresholds, 24.8 unsigned like the averages
+   * - 0x040 + 0x20r + 4j
+     - ``WEIGHT_r_j``
+     - RW
+     - 0
+     - [11:0] signed weight ``j`` (0 to 7) of level ``r`` (0 to 3)
+   * - 0x0C0
+     - ``DIRECT_WR``
+     - WO
+     -
+     - [19:0] coefficient, [25:20] tap, [27:26] setting, [30] invert parity, [31] commit
+   * - 0x0D0
+     - ``SHAPE_ADDR``
+     - RW
+     - 0
+     - [7:0] shape memory address
+   * - 0x0D4
+     - ``SHAPE_WDATA0``
+     - RW
+     - 0
+     - bits 31:0 of the word to write
+   * - 0x0D8
+     - ``SHAPE_WDATA1``
+     - RW
+     - 0
+     - bits 63:32 of the word to write
+   * - 0x0DC
+     - ``SHAPE_CMD``
+     - WO
+     -
+     - [0] write, [1] read
+   * - 0x0E0
+     - ``SHAPE_RDATA0``
+     - RO
+     - 0
+     - bits 31:0 of the last word read
+   * - 0x0E4
+     - ``SHAPE_RDATA1``
+     - RO
+     - 0
+     - bits 63:32 of the last word read
+   * - 0x100
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - see below
+   * - 0x104
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] dropped reports, saturating
+   * - 0x108
+     - ``SKIP_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] skipped swaps, saturating
+   * - 0x10C
+     - ``REGEN_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] regenerations completed, saturating
+   * - 0x110
+     - ``REGEN_CYCLES``
+     - RO
+     - 0
+     - [15:0] clk_div2 cycles of the last regeneration, from trigger to complete
+   * - 0x114
+     - ``PEAK_LOWER``
+     - RO
+     - 0
+     - lower-edge peak taken at the last level select
+   * - 0x118
+     - ``PEAK_UPPER``
+     - RO
+     - 0
+     - upper-edge peak taken at the last level select
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - ``active_bank``
+     - RO
+     - bank that the filter reads
+   * - 1
+     - ``shadow_complete``
+     - RO
+     - the shadow bank is complete
+   * - 2
+     - ``coef_valid``
+     - RO
+     - a swap has happened since the core reset
+   * - 3
+     - ``regen_running``
+     - RO
+     - a regeneration is running
+   * - 5:4
+     - ``level``
+     - RO
+     - level chosen at the last level select
+   * - 6
+     - ``avg_clearing``
+     - RO
+     - the averager is clearing its memories
+   * - 8
+     - ``overrun``
+     - W1C
+     - an input sample was dropped for spacing
+   * - 9
+     - ``phase_error``
+     - W1C
+     - a ``div_sync`` disagreed with the running phase
+   * - 23:16
+     - ``parity_error``
+     - W1C
+     - a coefficient read with bad parity, one bit per slice
+
+Status fields from other domains are read as they stand at the clk_div2 edge that samples them. A clear written in the same cycle as a new event may lose either one, and the order is free.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - AXI read and write offered in one cycle, same or different register
+     - The write is served first. The read then returns the written value.
+   * - ``SHAPE_CMD`` while a regeneration runs
+     - The command waits until the regeneration ends, then reads or writes the shape memory. The write response is sent after that. A regeneration that starts while a command is executing waits for that one access.
+   * - ``SHAPE_CMD`` with both bits set
+     - Only the write is done.
+   * - ``DIRECT_WR`` while a regeneration runs
+     - The write waits until the regeneration ends, then enters the write channel. Its response is sent when the core side has taken it.
+   * - ``DIRECT_WR`` data write
+     - Writes tap ``t`` of setting ``n`` in the shadow bank (slice ``t >> 3``, address ``32b + 8n + (t mod 8)``), with parity, inverted if bit 30 is set. It clears ``shadow_complete``. Taps ``T`` or above are dropped. The write waits while an output still reads the shadow bank.
+   * - ``DIRECT_WR`` with bit 31 (commit)
+     - No data is written. The shadow bank becomes complete once every earlier write has landed, so that it can be swapped in at the next slot boundary.
+   * - Regeneration write against an output in flight on the shadow bank
+     - The write waits until no output in flight reads that bank.
+   * - ``slot_start`` against an output in flight
+     - The output keeps the bank, setting and shift of its tag. Outputs whose pair starts at or after the ``slot_start`` use the new ones.
+   * - ``slot_start`` while a pair is open
+     - The open pair is abandoned and produces no output.
+   * - ``slot_start`` while a regeneration runs or a write is in flight
+     - The swap is skipped and counted. The setting and shift copies are still taken.
+   * - Trigger while a regeneration runs
+     - The regeneration restarts at level select with the new snapshot.
+   * - Reports in adjacent clk_div4 cycles
+     - The second is dropped and counted.
+   * - Report in the same clk_div4 cycle as a ``DROP_COUNT`` clear
+     - Either order is possible.
+   * - A write to a configuration register in the same cycle as ``slot_start`` reaches the core
+     - Either the old or the new value is taken at that boundary.

@@ -1,0 +1,277 @@
+Myna-GBF specification
+======================
+
+Myna-GBF is the guard-band receive filter of one receive antenna in a subband-full-duplex radio unit. It takes the 100 MHz carrier as complex samples at 122.88 Msps, filters out the uplink subband with a polyphase decimate-by-2 FIR, and returns it at 61.44 Msps. Once per downlink slot it regenerates the filter coefficients from the downlink leakage that the radio unit's FFT block measured, and the new coefficients take effect at a later slot boundary.
+
+The block is built in ASAP7 at 1.125 GHz and is hardened once, flat, as ``myna_gbf``. The radio unit's ASIC places four copies, one per receive antenna. Ports and registers are given in the interface specification (Myna-GBF interface, all sections). Integration rules are in the integration notes.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - MAC slices (parameter ``SLICES``)
+     - 8 (the RTL supports 6, 7 and 8)
+   * - Taps ``T``
+     - 8 x ``SLICES`` (64)
+   * - Sample, coefficient, accumulator
+     - 16, 20 and 40 bits, two's complement
+   * - Unique taps (even symmetry)
+     - ``T``/2 (32)
+   * - Bandwidth settings
+     - 4
+   * - SRAMs
+     - 13: 2 x ``fakeregfile_128x64``, 8 x ``fakeram7_64x21``, 2 x ``fakeram7_256x32``, 1 x ``fakeram_256x64``
+
+Nine slices would need 36 unique taps per setting, which the 256-word shape memory can't hold (4 settings x 8 shapes x 8 groups of four taps), so the RTL stops at eight.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - clk_core
+     - pin
+     - 888.889 ps
+     - sample ports, history, sequencer, slices, output stage, coefficient banks, slot timing
+   * - clk_div2
+     - divider on clk_core
+     - 1777.778 ps
+     - registers (AXI4-Lite), regenerator, shape memory
+   * - clk_div4
+     - divider on clk_core
+     - 3555.556 ps
+     - leakage report port, averager and its memories
+   * - scan_clk
+     - pin
+     - 10 ns
+     - every register, in scan shift only
+
+All three functional clocks are synchronous. Every path among them is timed in one core cycle where their edges align, and none has a false path, multicycle path or clock group.
+
+Divider phase
+~~~~~~~~~~~~~
+
+The dividers are a free-running two-bit phase count on clk_core, with no reset. We number the core cycles of one clk_div4 period by the phase ``p`` from 0 to 3. A cycle with ``p`` = 0 begins on a common rising edge of clk_div2 and clk_div4, and clk_div2 also rises at the start of ``p`` = 2. The core logic keeps its own copy of ``p``, and uses it to take each signal from a divided domain once and to hold each signal to a divided domain for a whole divided cycle.
+
+``div_sync`` is registered at the port. When it is captured high at core edge E, edge E+1 is a common rising edge of both divided clocks. The ASIC's clock controller sends this pulse to all four receive chains, to the report source and to the register master, which keeps their divided clocks in phase.
+
+- While the core domain is in reset, every captured ``div_sync`` loads the phase.
+- After the core reset has been released, a ``div_sync`` that agrees with the running phase changes nothing. One that disagrees is not applied, and sets the sticky phase error (``STATUS.phase_error``).
+- The dividers keep running through every reset. After power-up the phase is unknown until ``div_sync`` has been pulsed once while ``rst_core_n`` is asserted, which the integration notes require.
+
+Scan
+~~~~
+
+In scan shift, ``scan_mode`` selects ``scan_clk`` at the core clock mux, and the divided clock muxes take the core mux output through a cell matched to the divider flop, so all three trees carry ``scan_clk`` with the same balance as in functional mode. ``scan_mode`` also holds the three domain resets inactive. Clock gates take ``scan_en`` as their test enable. Eight scan chains are stitched after placement, each within one clock domain. ``scan_out`` is gated by ``scan_mode``, so it is constant (zero) in functional mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Scope
+     - Assertion
+     - Minimum length
+   * - ``rst_core_n``
+     - the whole block, every domain
+     - asynchronous, at once
+     - 16 clk_core cycles
+   * - ``rst_div2_n``
+     - registers and regenerator (clk_div2 domain) alone
+     - synchronized, registers reset at the third clk_div2 rising edge after assertion at the latest
+     - 4 clk_div2 cycles
+   * - ``rst_div4_n``
+     - averager and report port (clk_div4 domain) alone
+     - synchronized, registers reset at the third clk_div4 rising edge after assertion at the latest
+     - 4 clk_div4 cycles
+
+Each domain has a two-flop synchronizer for its reset. ``rst_core_n`` clears every domain asynchronously and is released through each domain's synchronizer, so the domains leave reset in a fixed order: clk_core at its second rising edge after release, then clk_div2 at its second rising edge, then clk_div4 at its second rising edge. The two lone resets act synchronously in their own domain, so every change they cause in a register that feeds another domain is a timed path. In scan modes ``scan_mode`` holds all three inactive.
+
+Control registers, and every ready and valid facing a port, are reset. Datapath registers and SRAM contents are not. A port accepts no transfer while the logic behind it is in reset, and accepts one in the first cycle of its clock after the reset ends.
+
+What a lone reset does to the other domains:
+
+- ``rst_div2_n`` returns every register of the interface specification's register map to its reset value and stops a running regeneration. The core domain discards a coefficient write that was waiting for it in the write channel. Writes already in the core pipeline land. Because the regeneration did not finish, the shadow bank stays incomplete and is not swapped in. The averager and core keep their configuration copies until the next slot boundary, when they take the reset values.
+- ``rst_div4_n`` clears the averager. A report in flight is lost. A regeneration that is running has already copied the peaks and goes on. After the reset the averager reloads its configuration copy from the registers and clears both memories, which takes 256 clk_div4 cycles. Reports during the clear are dropped and counted.
+- The events that cross between domains (regeneration trigger, slot boundary, downlink period end) are carried by registers that only ``rst_core_n`` clears, so a lone reset never creates a false event in another domain.
+
+Sample path
+-----------
+
+Input and pairing
+~~~~~~~~~~~~~~~~~
+
+``smp_in_valid`` and ``smp_in_data`` are captured by the port register at every core edge. A captured sample is accepted unless one of these holds, in this order:
+
+1. The core domain is in reset. The sample is ignored.
+2. No ``slot_start`` has been captured since the core reset ended. The sample is ignored, so that all four chains start on a common event.
+3. Fewer than 8 core cycles have passed since the edge that captured the previous accepted sample. The sample is dropped and sets the sticky overrun flag (``STATUS.overrun``).
+
+Accepted samples are paired into 64-bit history words. Word ``m`` holds ``x[2m-1]`` (first of the pair, bits 63:32) and ``x[2m]`` (second, bits 31:0). Word indices count completed pairs since the core reset, from 0.
+
+- A ``slot_start`` captured at an edge is applied before a sample captured at the same edge. The first accepted sample at or after each ``slot_start`` starts a pair. If a pair is open (first sample accepted, second not) when ``slot_start`` is captured, that pair is abandoned. This realigns every chain to the same decimation phase at each slot, whatever was dropped or missed before.
+- If the second sample of a pair has not been accepted within 48 core cycles of the first (captured at edge E, abandoned at edge E+48), the pair is abandoned. A sample captured at E+48 or later starts a new pair. The nominal spacing is 9.155 cycles, so this happens only when the stream stops.
+- An abandoned pair produces no output and writes no history word. Its output's place in the schedule is released with the coefficient bank that it held. The next pair takes the same word index.
+
+History
+~~~~~~~
+
+Word ``m`` is written to history SRAM A when ``m`` is even and to SRAM B when ``m`` is odd, at address ``(m >> 1) mod 128``. Each is a ``fakeregfile_128x64`` with one write and one read port, both on clk_core. Any two consecutive words are in different SRAMs, so one read step returns two words, four complex samples. The sequencer counts the words written since the core reset, saturating at 32, and reads every word with an index below 0 as zero.
+
+Filter
+~~~~~~
+
+Output ``m`` is
+
+``y[m] = sum over k = 0 .. T-1 of h[k] * x[2m-k]``
+
+computed separately for I (bits 31:16 of a sample) and Q (bits 15:0), where ``x[j]`` is the second or first sample of word ``(j+1) >> 1`` as above and zero for a word that was never written. The coefficients are real and even-symmetric, ``h[k] = h[T-1-k]``. Each product is 36 bits and the sum is kept modulo 2^40 (two's complement wrap).
+
+The output stage rounds and saturates with the output shift ``s`` (0 to 31) of the output's tag:
+
+``r = acc + (s > 0 ? 2^(s-1) : 0)`` (41-bit), ``q = r >> s`` (arithmetic), ``out = min(max(q, -32768), 32767)``
+
+and returns ``{I, Q}`` on ``smp_out_data``. Until the first bank swap after the core reset, every output is zero.
+
+Schedule
+~~~~~~~~
+
+Slice ``s`` holds taps ``8s`` to ``8s+7``. The schedule of output ``m`` starts when ``x[2m-1]`` is accepted and issues 2 x ``SLICES`` read steps, one a cycle: slices ``SLICES-1`` down to 0 read their older two words, then slices ``SLICES-1`` down to 0 read their newer two words. Slice ``s`` reads words ``m-4s-3`` and ``m-4s-2`` in the first pass and ``m-4s-1`` and ``m-4s`` in the second. Slice 0's second step is the last, and it waits until word ``m`` has been written, no earlier than the cycle after the write.
+
+Each slice has one 16 x 20 multiplier with two pipeline stages and two 40-bit accumulators. It works on I and Q in alternate cycles, so the four samples of a step take eight cycles. It reads one coefficient every second cycle into a register that holds it for both products, so the other cycles are free for coefficient writes. When both its steps are done, the slice adds its sum to the partial sum from slice ``s+1`` and passes the result to slice ``s-1``. Slice 0 passes it to the output stage.
+
+Per-output tag
+~~~~~~~~~~~~~~
+
+When a schedule starts, the sequencer takes the active bank, whether any swap has happened since reset, the bandwidth setting and the output shift into a tag that travels with that output. Every slice and the output stage use the tag, so a change at a slot boundary never splits an output. Because a ``slot_start`` abandons an open pair, every output's samples were accepted within one slot, and its tag holds the configuration of that slot.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 122.88 Msps and 1.125 GHz one sample arrives every 9.155 core cycles. The block needs 8 cycles between accepted samples and sustains any spacing of 8 or more indefinitely, one output for every two samples.
+
+Sample latency is counted from the newest sample that an output uses, ``x[2m]``. It is the number of core edges from the edge that captures ``x[2m]`` in the port register to the edge that launches ``smp_out_valid`` for output ``m``. It must be at most 32. The planned budget is about 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - History write
+     - 1
+   * - Last read step issued, SRAM read, data registered
+     - 7
+   * - Coefficient register
+     - 1
+   * - Slice 0 multiplies and accumulates its last four samples
+     - 10
+   * - Cascade add, rounding and saturation
+     - 2
+   * - Output port register
+     - 1
+   * - Total, against 32
+     - 22
+
+Coefficients
+------------
+
+Banks
+~~~~~
+
+Each slice's ``fakeram7_64x21`` holds two banks of four settings of eight taps. Tap ``k`` of setting ``n`` in bank ``b`` is in slice ``k >> 3`` at address ``32b + 8n + (k mod 8)``. Each word is the 20-bit coefficient in bits 19:0 and an even parity bit in bit 20 (the XOR of bits 19:0). Every coefficient read checks parity, and a mismatch sets the slice's sticky parity error bit (``STATUS.parity_error``). The coefficient is used as read.
+
+One bank is active and the filter reads it. The other is the shadow, into which all writes go. The shadow bank has a complete flag, kept in the core domain:
+
+- Every data write into the shadow bank clears it.
+- A write or marker flagged as last sets it once every earlier write has landed in its slice's SRAM.
+- A swap clears it.
+
+Bank swap
+~~~~~~~~~
+
+At every captured ``slot_start`` the active bank toggles if all of these hold: ``CTRL.swap_enable``, the shadow bank is complete, no regeneration is running, and no write is in the write channel or the core write pipeline. Otherwise the swap is skipped and ``SKIP_COUNT`` is incremented. In a DDDSU pattern the swap at the start of D0 is normally skipped, because no regeneration runs in U. The setting and output shift copies are also taken at every ``slot_start``, swapped or not.
+
+Writes wait for a bank that an output in flight still reads. An output reads its bank from the start of its schedule until slice 0 has read its last coefficient, or until the output is abandoned. After a swap the old active bank is the shadow, and writes into it wait until the outputs still reading it are done.
+
+Write channel
+~~~~~~~~~~~~~
+
+The regenerator and the direct shadow write of the register map share one write channel from clk_div2 into the core domain. It carries at most one write every clk_div2 cycle, and the core holds one write in a register on its side, which the clk_div2 side sees as full. From there a core pipeline runs west along the slices, and each slice stages one write until a free cycle of its SRAM, which comes within two core cycles.
+
+Leakage averager
+----------------
+
+Reports arrive on the leakage report port (clk_div4): a 24-bit power ``P`` and a 9-bit PRB index ``k``. The averager accepts at most one report every two clk_div4 cycles. A report in the cycle after an accepted report is dropped and counted in ``DROP_COUNT``, and has no other effect.
+
+With the averager's configuration copy (subband first PRB ``lo``, last PRB ``hi``, ``alpha``, edge width ``N``, last PRB ``L``), an accepted report is placed as follows, in this order:
+
+1. ``k < lo``: lower edge, distance ``d = lo - 1 - k``.
+2. ``k > hi``: upper edge, distance ``d = k - hi - 1``.
+3. Otherwise it is inside the subband and not averaged.
+
+A report with ``d`` of 256 or more is not averaged. Otherwise entry ``d`` of that edge's ``fakeram7_256x32`` is updated by read-modify-write:
+
+``avg' = avg + (((P << 8) - avg) >>> alpha)``
+
+where ``avg`` is 32 bits unsigned (24 integer and 8 fraction bits), the difference is taken as a 33-bit signed number and shifted arithmetically, and ``alpha`` is 0 to 15. For each edge the averager keeps a peak, the largest ``avg'`` written since the last trigger at an entry with ``d < N``. ``N`` = 0 keeps the peak at zero.
+
+After ``rst_core_n`` or ``rst_div4_n`` the averager clears every entry of both memories to zero, one address a cycle, and reloads its configuration copy from the registers during the clear. At other times the copy is taken at each slot boundary.
+
+Regeneration trigger
+~~~~~~~~~~~~~~~~~~~~
+
+A downlink period ends in the core cycle in which ``slot_dl`` falls, or in which ``slot_start`` is captured while ``slot_dl`` was high in the previous core cycle. The previous cycle's value is used because ``slot_dl`` changes in the same cycle as ``slot_start`` at a slot boundary, so the start of a downlink slot after an uplink slot is not the end of a downlink period. A period end sets a pending flag in the core domain.
+
+An accepted report whose PRB index equals ``L`` ends a symbol. If the pending flag is set and ``CTRL.regen_enable`` is 1, the averager first applies that report, then copies both edge peaks into a snapshot, clears the peaks, clears the pending flag and starts one regeneration. In a DDDSU pattern each of D0, D1, D2 and S is regenerated once, and U is not. This relies on a symbol's reports reaching the block after that symbol has ended at the slot timing port, which the integration notes state.
+
+Regenerator
+-----------
+
+The regenerator (clk_div2) starts when it sees the trigger. A trigger during a regeneration restarts it.
+
+1. Level select. It copies the three thresholds, takes the larger of the two snapshot peaks, and counts the thresholds that the peak exceeds (unsigned compare, 0 to 3). That count is the level, and it copies the weight row of that level (eight signed 12-bit weights). Register writes during the regeneration therefore affect only the next one.
+2. Sums. The shape memory (``fakeram_256x64``) holds 4 settings x 8 shapes x ``T``/8 groups of four unique taps, 16-bit signed, tap ``4g+q`` in bits ``16q+15:16q`` of the word at address ``64n + 8j + g`` (setting ``n``, shape ``j``, group ``g``). For each setting and group it reads the eight shape words and forms four sums
+
+   ``c[t] = sat20((sum over j of w[j] * shape[n][j][t] + 64) >>> 7)``
+
+   for ``t = 4g .. 4g+3``, where the sum is exact and ``sat20`` saturates to the signed 20-bit range.
+3. Writes. Each ``c[t]`` is written to taps ``t`` and ``T-1-t`` of setting ``n`` in the shadow bank, with parity. The last write is flagged as last.
+
+The regeneration must complete, with its last write landed, within 1,024 clk_div2 cycles of the report that triggered it. The plan gives about 310: 10 for the report update and trigger transfer, 4 for level select, 262 for the 256 shape reads and sums, and 32 for the last writes to drain.
+
+Registers
+---------
+
+The AXI4-Lite registers run on clk_div2. Configuration used in another domain takes effect there at the next slot boundary (setting, output shift, subband edges, ``alpha``, ``N`` and ``L``). Control bits act at once. The thresholds and weights are copied at each level select. The full map is in the interface specification.
+
+Verification figures
+--------------------
+
+The testbench prints three figures from its sustained workload run, which the specification's goals bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``cycles_per_sample``
+     - core cycles between the first and last accepted input sample, divided by their number less one
+     - at most 9.16
+   * - ``latency_cycles``
+     - the largest sample latency over all outputs, as defined above
+     - at most 32
+   * - ``regen_cycles``
+     - the largest number of clk_div2 cycles from the edge that captures a triggering report to the shadow bank reading complete
+     - at most 1,024

@@ -1,0 +1,69 @@
+include = "signoff/myna_gbf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/myna_gbf.synth.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/myna_gbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/myna_gbf_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["rtl/models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are swapped in and stitched after placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "block reset from the chip's reset controller, asynchronous to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_div2_n", "rst_div4_n"]
+modes = ["func"]
+reason = "lone domain resets from the chip's reset controller, synchronized into their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
+modes = ["shift"]
+reason = "scan_mode holds every domain reset inactive in shift"
+
+# POWER
+
+[power]
+mode = "func"
