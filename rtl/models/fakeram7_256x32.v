@@ -1,0 +1,23 @@
+// The project's model of the fakeram7_256x32 macro, for simulation only.
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [31:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // A write replaces the word, and a read in the same cycle returns the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
