@@ -1,0 +1,23 @@
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$pnr_dir/$stage.png"}]
+set kit_lef $::env(FLOW_HOME)/platforms/asap7/lef
+
+read_lef $kit_lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $kit_lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeregfile_128x64 fakeram7_64x21 fakeram7_256x32 fakeram_256x64} {
+    read_lef $kit_lef/$master.lef
+}
+read_def $pnr_dir/$stage.def
+
+# Cells, macros, halos and pins only: the supply straps and the cells' own
+# shapes would cover the placement.
+save_image -width 640 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {{Shape Types/Routing/*} false} \
+    -display_option {Misc/Instances/Pins false} \
+    -display_option {Misc/Instances/Names false} \
+    $picture
