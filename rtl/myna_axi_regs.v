@@ -248,13 +248,15 @@ module myna_axi_regs #(
       clr_drop_first  <= 1'b0;
       clr_drop_count  <= 1'b0;
     end else if (srst) begin
-      clr_overrun     <= 1'b0;
-      clr_phase_error <= 1'b0;
-      clr_parity      <= 8'd0;
-      clr_skip_count  <= 1'b0;
-      clr_regen_count <= 1'b0;
-      clr_drop_first  <= 1'b0;
-      clr_drop_count  <= 1'b0;
+      // A lone clk_div2 reset returns the counts and sticky bits kept in the
+      // other domains to zero as well, so every clear is held while it lasts.
+      clr_overrun     <= 1'b1;
+      clr_phase_error <= 1'b1;
+      clr_parity      <= 8'hFF;
+      clr_skip_count  <= 1'b1;
+      clr_regen_count <= 1'b1;
+      clr_drop_first  <= 1'b1;
+      clr_drop_count  <= 1'b1;
     end else begin
       clr_overrun     <= write_exec & (address == ADDR_STATUS) & wstrb[1] & wdata[8];
       clr_phase_error <= write_exec & (address == ADDR_STATUS) & wstrb[1] & wdata[9];

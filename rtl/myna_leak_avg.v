@@ -81,7 +81,7 @@ module myna_leak_avg (
   always @(posedge clk_div4 or negedge arst_n) begin
     if (!arst_n) begin
       drop_count <= 16'd0;
-    end else if (srst || clr_drop_count) begin
+    end else if (clr_drop_count) begin
       drop_count <= 16'd0;
     end else if (drop && drop_count != 16'hFFFF) begin
       drop_count <= drop_count + 16'd1;
