@@ -125,7 +125,7 @@ Every input is captured by a port register, and every output comes from one.
      - PRB index
    * - ``s_axi_*``
      - both
-     - 117
+     - 106
      - clk_div2
      - east
      - 710 ps input and output
@@ -186,7 +186,8 @@ The slave serves one transaction at a time.
 - The next transaction is accepted only after the response of the last has been taken (``s_axi_bready`` or ``s_axi_rready``).
 - The response of a write to ``SHAPE_CMD`` or ``DIRECT_WR`` waits until the command has been carried out, as described below.
 - Bytes are written as ``s_axi_wstrb`` selects. ``DIRECT_WR`` and ``SHAPE_CMD`` act only on a write with all four strobes set, and ignore any other write.
-- Reads of unmapped addresses return 0, and writes to them or to read-only fields are ignored. The low two address bits are ignored.
+- Reads of unmapped addresses and of the write-only registers return 0, and writes to them or to read-only fields are ignored. Bits outside a field read as 0. The low two address bits are ignored.
+- Any write to ``DROP_COUNT``, ``SKIP_COUNT`` or ``REGEN_COUNT`` clears it, whatever the strobes. ``WEIGHT`` registers read back zero-extended.
 - While the clk_div2 domain is in reset all ready and valid outputs are low. A transaction offered in the first clk_div2 cycle after the reset ends is accepted.
 
 Register map
@@ -304,7 +305,7 @@ Register map
      - ``REGEN_COUNT``
      - RO, write clears
      - 0
-     - [15:0] regenerations completed, saturating
+     - [15:0] regenerations completed, saturating (a restarted regeneration counts once)
    * - 0x110
      - ``REGEN_CYCLES``
      - RO

@@ -98,12 +98,12 @@ Resets
 
 Each domain has a two-flop synchronizer for its reset. ``rst_core_n`` clears every domain asynchronously and is released through each domain's synchronizer, so the domains leave reset in a fixed order: clk_core at its second rising edge after release, then clk_div2 at its second rising edge, then clk_div4 at its second rising edge. The two lone resets act synchronously in their own domain, so every change they cause in a register that feeds another domain is a timed path. In scan modes ``scan_mode`` holds all three inactive.
 
-Control registers, and every ready and valid facing a port, are reset. Datapath registers and SRAM contents are not. A port accepts no transfer while the logic behind it is in reset, and accepts one in the first cycle of its clock after the reset ends.
+Control registers, and every ready and valid facing a port, are reset. Datapath registers and SRAM contents are not. A port accepts no transfer while the logic behind it is in reset, and accepts one in the first cycle of its clock after the reset ends. A domain's reset ends at the synchronizer's second rising edge after release, and the first transfer can be taken in the cycle that this edge starts. For the leakage report port the averager's memory clear is part of its reset: reports are dropped and counted until it ends, and a report in the first clk_div4 cycle after the clear is accepted.
 
 What a lone reset does to the other domains:
 
-- ``rst_div2_n`` returns every register of the interface specification's register map to its reset value and stops a running regeneration. The core domain discards a coefficient write that was waiting for it in the write channel. Writes already in the core pipeline land. Because the regeneration did not finish, the shadow bank stays incomplete and is not swapped in. The averager and core keep their configuration copies until the next slot boundary, when they take the reset values.
-- ``rst_div4_n`` clears the averager. A report in flight is lost. A regeneration that is running has already copied the peaks and goes on. After the reset the averager reloads its configuration copy from the registers and clears both memories, which takes 256 clk_div4 cycles. Reports during the clear are dropped and counted.
+- ``rst_div2_n`` returns every register of the interface specification's register map to its reset value, including the counts and sticky status bits that are kept in the other domains (``SKIP_COUNT``, ``DROP_COUNT``, overrun, phase error and parity error), and stops a running regeneration. The core domain discards a coefficient write that was waiting for it in the write channel. Writes already in the core pipeline land. Because the regeneration did not finish, the shadow bank stays incomplete and is not swapped in. The averager and core keep their configuration copies until the next slot boundary, when they take the reset values.
+- ``rst_div4_n`` clears the averager. ``DROP_COUNT`` is a register of the map and is kept. A report in flight is lost. A regeneration that is running has already copied the peaks and goes on. After the reset the averager reloads its configuration copy from the registers and clears both memories, which takes 256 clk_div4 cycles. Reports during the clear are dropped and counted.
 - The events that cross between domains (regeneration trigger, slot boundary, downlink period end) are carried by registers that only ``rst_core_n`` clears, so a lone reset never creates a false event in another domain.
 
 Sample path
@@ -116,7 +116,7 @@ Input and pairing
 
 1. The core domain is in reset. The sample is ignored.
 2. No ``slot_start`` has been captured since the core reset ended. The sample is ignored, so that all four chains start on a common event.
-3. Fewer than 8 core cycles have passed since the edge that captured the previous accepted sample. The sample is dropped and sets the sticky overrun flag (``STATUS.overrun``).
+3. Fewer than 8 core cycles have passed since the edge that captured the previous accepted sample. The sample is dropped and sets the sticky overrun flag (``STATUS.overrun``). The first sample of a pair that is later abandoned counts as accepted here, and a ``slot_start`` does not restart the count.
 
 Accepted samples are paired into 64-bit history words. Word ``m`` holds ``x[2m-1]`` (first of the pair, bits 63:32) and ``x[2m]`` (second, bits 31:0). Word indices count completed pairs since the core reset, from 0.
 
@@ -183,17 +183,19 @@ Sample latency is counted from the newest sample that an output uses, ``x[2m]``.
    * - Total, against 32
      - 22
 
+The RTL takes 25 cycles at the closest input spacing (run B1): its schedule starts in the cycle after the sample is accepted, and the multiplier has a register on its operands for timing. At ``SLICES`` below 8 the sequencer leaves 8 - ``SLICES`` idle cycles between the two passes, because a slice takes its second step only when it has finished its first.
+
 Coefficients
 ------------
 
 Banks
 ~~~~~
 
-Each slice's ``fakeram7_64x21`` holds two banks of four settings of eight taps. Tap ``k`` of setting ``n`` in bank ``b`` is in slice ``k >> 3`` at address ``32b + 8n + (k mod 8)``. Each word is the 20-bit coefficient in bits 19:0 and an even parity bit in bit 20 (the XOR of bits 19:0). Every coefficient read checks parity, and a mismatch sets the slice's sticky parity error bit (``STATUS.parity_error``). The coefficient is used as read.
+Each slice's ``fakeram7_64x21`` holds two banks of four settings of eight taps. Tap ``k`` of setting ``n`` in bank ``b`` is in slice ``k >> 3`` at address ``32b + 8n + (k mod 8)``. Each word is the 20-bit coefficient in bits 19:0 and an even parity bit in bit 20 (the XOR of bits 19:0). Every coefficient read for an output whose tag holds a valid bank checks parity, and a mismatch sets the slice's sticky parity error bit (``STATUS.parity_error``). Reads before the first swap after the core reset are not checked, because the active bank has never been written. The coefficient is used as read.
 
 One bank is active and the filter reads it. The other is the shadow, into which all writes go. The shadow bank has a complete flag, kept in the core domain:
 
-- Every data write into the shadow bank clears it.
+- Every data write into the shadow bank clears it. A direct write to a tap of ``T`` or above writes nothing and leaves it as it is.
 - A write or marker flagged as last sets it once every earlier write has landed in its slice's SRAM.
 - A swap clears it.
 
@@ -212,7 +214,7 @@ The regenerator and the direct shadow write of the register map share one write 
 Leakage averager
 ----------------
 
-Reports arrive on the leakage report port (clk_div4): a 24-bit power ``P`` and a 9-bit PRB index ``k``. The averager accepts at most one report every two clk_div4 cycles. A report in the cycle after an accepted report is dropped and counted in ``DROP_COUNT``, and has no other effect.
+Reports arrive on the leakage report port (clk_div4): a 24-bit power ``P`` and a 9-bit PRB index ``k``. The averager accepts at most one report every two clk_div4 cycles. A report in the cycle after an accepted report is dropped and counted in ``DROP_COUNT``, and has no other effect. Only an accepted report blocks the next cycle, so of reports in four adjacent cycles the second and fourth are dropped.
 
 With the averager's configuration copy (subband first PRB ``lo``, last PRB ``hi``, ``alpha``, edge width ``N``, last PRB ``L``), an accepted report is placed as follows, in this order:
 
@@ -233,14 +235,14 @@ Regeneration trigger
 
 A downlink period ends in the core cycle in which ``slot_dl`` falls, or in which ``slot_start`` is captured while ``slot_dl`` was high in the previous core cycle. The previous cycle's value is used because ``slot_dl`` changes in the same cycle as ``slot_start`` at a slot boundary, so the start of a downlink slot after an uplink slot is not the end of a downlink period. A period end sets a pending flag in the core domain.
 
-An accepted report whose PRB index equals ``L`` ends a symbol. If the pending flag is set and ``CTRL.regen_enable`` is 1, the averager first applies that report, then copies both edge peaks into a snapshot, clears the peaks, clears the pending flag and starts one regeneration. In a DDDSU pattern each of D0, D1, D2 and S is regenerated once, and U is not. This relies on a symbol's reports reaching the block after that symbol has ended at the slot timing port, which the integration notes state.
+An accepted report whose PRB index equals ``L`` ends a symbol. A ``slot_start`` in the same cycle as a fall of ``slot_dl`` ends one period, not two. If ``CTRL.regen_enable`` is 0, an end-of-symbol report starts nothing and leaves the pending flag and the peaks as they are. If the pending flag is set and ``CTRL.regen_enable`` is 1, the averager first applies that report, then copies both edge peaks into a snapshot, clears the peaks, clears the pending flag and starts one regeneration. In a DDDSU pattern each of D0, D1, D2 and S is regenerated once, and U is not. This relies on a symbol's reports reaching the block after that symbol has ended at the slot timing port, which the integration notes state.
 
 Regenerator
 -----------
 
 The regenerator (clk_div2) starts when it sees the trigger. A trigger during a regeneration restarts it.
 
-1. Level select. It copies the three thresholds, takes the larger of the two snapshot peaks, and counts the thresholds that the peak exceeds (unsigned compare, 0 to 3). That count is the level, and it copies the weight row of that level (eight signed 12-bit weights). Register writes during the regeneration therefore affect only the next one.
+1. Level select. It copies the three thresholds, takes the larger of the two snapshot peaks, and counts the thresholds that the peak exceeds (unsigned compare, 0 to 3; a peak equal to a threshold does not exceed it). That count is the level, and it copies the weight row of that level (eight signed 12-bit weights). Register writes during the regeneration therefore affect only the next one.
 2. Sums. The shape memory (``fakeram_256x64``) holds 4 settings x 8 shapes x ``T``/8 groups of four unique taps, 16-bit signed, tap ``4g+q`` in bits ``16q+15:16q`` of the word at address ``64n + 8j + g`` (setting ``n``, shape ``j``, group ``g``). For each setting and group it reads the eight shape words and forms four sums
 
    ``c[t] = sat20((sum over j of w[j] * shape[n][j][t] + 64) >>> 7)``
