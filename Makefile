@@ -1,0 +1,46 @@
+# Myna-GBF build: RTL checks, bench, synthesis, layout and sign-off.
+
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/myna_gbf.toml
+
+.PHONY: all model cases cases-check test ci ci-early signoff signoff-function clean
+
+all: place
+
+include tools/flow.mk
+include tools/pnr.mk
+include tools/sim.mk
+include tools/scan.mk
+
+# MODEL AND CASES
+
+model:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+# SIGN-OFF
+
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+ci-early: $(PNR_DIR)/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/3_place.def
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+# CI
+
+test ci:
+	bash scripts/ci_steps.sh
+
+clean:
+	rm -rf $(BUILD)/*
