@@ -277,3 +277,51 @@ The testbench prints three figures from its sustained workload run, which the sp
    * - ``regen_cycles``
      - the largest number of clk_div2 cycles from the edge that captures a triggering report to the shadow bank reading complete
      - at most 1,024
+
+Floorplan
+---------
+
+The outline is fixed from the first synthesis mapped to scan flops (run S1 and P1). Synthesis gives 4,752 um2 of standard cells with 6,226 flops, and every flop is counted at its scan flop's area, because the flops are swapped after the floorplan (design review R7). That is 5,292 um2 of cells, plus 2,460 um2 of SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - 562
+   * - ``fakeram7_64x21``
+     - 5.51 x 11.2
+     - 8
+     - 494
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2
+     - 702
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 702
+
+At 54% starting utilization the core needs about 14,350 um2. With the 1.5:1 aspect this is 147.85 x 97.20 um (53.9%), on the row and track grid, and the die adds a 2.16 um margin on each side: 152.44 x 101.52 um.
+
+The layout follows the data flow, west to east:
+
+- West, middle: the sample ports and their registers, the two history SRAMs stacked on the west edge (MY), and the sequencer and output stage beside them.
+- Middle band: the eight coefficient SRAMs in one row in slice order, each at the west side of its slice's column. Read data runs east along the row and the cascade runs west.
+- North-east: the averager and its two SRAMs under the leakage report pins.
+- East: the registers and the regenerator at the AXI pins, with the shape SRAM in the south-east corner (R0).
+- South, middle: clock, reset, ``div_sync`` and scan pins, the clock muxes and dividers.
+
+Every SRAM has its pins on its left edge (M4), and is turned to face its logic. Macros have a 1.08 um halo and a further 2.16 um channel on the pin edge, and soft blockages keep logic out of narrow channels. Port registers are placed next to their pins.
+
+The grid has M1 and M2 rails, straps on M5 (0.12 um at 5.4 um) and M6 (0.288 um at 5.4 um), M7 straps that join M6 to M8, and M8 and M9 straps (1.6 um at 10.8 um) that carry only power. Signals stay on M2 to M7.
+
+Test
+----
+
+Flops are swapped to the kit's scan flop after the floorplan, and those with an asynchronous clear get a scan mux in front. The two divider flops and the first stages of the reset synchronizers stay out of the chains. After global placement the flops are stitched by location into eight chains, each within one clock domain, in proportion to its flops: five on clk_core, two on clk_div2 and one on clk_div4. The kit's scan flop has only an inverted output, so a chain inverts at each flop, and the scan shift simulation follows each chain's parity.
