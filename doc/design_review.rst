@@ -16,12 +16,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Regeneration was triggered only when ``slot_dl`` fell. With DDDSU or all-downlink slots, the last report of a downlink slot arrives after the next ``slot_start`` with ``slot_dl`` still high, so only one slot in five regenerated.
      - serious
      - A downlink period also ends at ``slot_start`` while ``slot_dl`` was high. The first end-of-symbol report after either end starts one regeneration.
-     - ``workload`` (DDDSU, REGEN_COUNT 4 per pattern), ``all_downlink``
+     - ``workload`` (D D D S U D, four regenerations), ``all_downlink``, ``regen``
    * - R2
      - ``rst_core_n`` stopped the dividers, which restarted on whatever edge the synchronizer released. One chain's clk_div2 could sit one core cycle off the register master's, leaving 134 ps of the AXI budget, which STA can't see.
      - serious
      - Dividers run free through every reset. ``div_sync`` loads the phase. A disagreeing pulse after reset is not applied and sets a sticky phase error.
-     - ``reset_core`` (phase kept across a lone core reset), ``div_sync``
+     - ``reset_core`` (``div_sync`` during reset moves the phase, after reset it is flagged and ignored)
    * - R3
      - ``rst_div2_n`` clearing asynchronously 15 ps before a core edge could leave a core register beside it metastable, and a bad bank bit could steer later writes into the active bank.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A weight written during a regeneration built one setting half from the old row and half from the new.
      - serious
      - The regenerator copies the thresholds and the weight row at level select.
-     - ``regen_weights``
+     - ``regen_weights``, ``regen``
    * - R5
      - Delay cells on the core root to balance the divided trees put core insertion at 350 to 438 ps against 350.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With ``SLICES`` = 6 the mirror ``t`` to ``63-t`` wrote taps that do not exist and left taps 24 to 39 unwritten.
      - minor
      - Mirror to ``8 x SLICES - 1 - t``, and ``2 x SLICES`` schedule steps.
-     - model unit tests at 6, 7 and 8, bench at ``SLICES`` 6 and 7 (own make target)
+     - model unit tests at 6, 7 and 8, and the directed runs at ``SLICES`` 6 and 7 (``make bench-slices``)
    * - R14
      - A clock-gate test enable tied to ``scan_en`` and held at 1 in the flow left gated registers untimed, so shift paths got no hold repair.
      - minor
@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An input that stopped after the first sample of a pair held that output in flight for ever. Its bank could never be written, so regeneration never ended and AXI accesses to the shape window and the direct write hung.
      - serious
      - A pair whose second sample does not come within 48 core cycles is abandoned and releases its bank.
-     - ``boundary`` (input gap), ``regen_weights``
+     - ``boundary`` (input gap of more than 48 cycles)
    * - R17
      - Nothing cleared the shadow complete flag, so after a lone ``rst_div2_n`` during a second regeneration, or after a swap, a half-written or older bank could be swapped in.
      - serious
