@@ -1907,6 +1907,7 @@ module myna_gbf_tb;
     logic [31:0] old;
     logic [3:0] strobes[8] = '{4'h1, 4'h2, 4'h4, 4'h8, 4'h5, 4'hA, 4'h3, 4'hC};
     logic [11:0] rw_list[$];
+    bit [63:0] bad_taps;
 
     scan_clk_on = 1;
     startup();
@@ -2033,19 +2034,31 @@ module myna_gbf_tb;
     wr(A_STATUS, 32'h1 << S_PHASE_ERROR);
     expect_reg(A_STATUS, 32'h0, 32'h1 << S_PHASE_ERROR, "phase error cleared");
 
-    // parity: one coefficient written with inverted parity
-    load_shadow_with(4'b0001, 1 << 15, 13);
+    // parity: one coefficient of every slice written with inverted parity
+    bad_taps = 0;
+    for (int s = 0; s < SLICES; s++)
+      bad_taps[8 * s + random_range(0, 7)] = 1;
+    load_shadow_with(4'b0001, 1 << 15, bad_taps);
     slot_boundary(0);
     cycles(20);
-    check_bank("swap to the bank with a parity fault");
+    check_bank("swap to the bank with parity faults");
     wr(A_STATUS, 32'h00FF_0000);
     expect_reg(A_STATUS, 32'h0, 32'h00FF_0000, "parity bits cleared before traffic");
     traffic_on = 1;
     cycles(300);
     drain_outputs();
-    expect_reg(A_STATUS, status_expected(), 32'h00FF_0000, "parity error of slice 1");
-    wr(A_STATUS, 32'h0002_0000);
-    expect_reg(A_STATUS, 32'h0, 32'h00FF_0000, "parity error cleared");
+    if (ref_parity != 8'((1 << SLICES) - 1))
+      fail("bench: traffic did not read the bad coefficient of every slice");
+    expect_reg(A_STATUS, status_expected(), 32'h00FF_0000, "parity error of every slice");
+
+    // Each bit is cleared alone with the filter idle, so that no coefficient
+    // read sets it again and the slice has nothing else to do during the clear.
+    for (int s = 0; s < SLICES; s++) begin
+      wr(A_STATUS, 32'h1 << (16 + s));
+      expect_reg(A_STATUS, status_expected(), 32'h00FF_0000,
+                 $sformatf("parity error of slice %0d cleared alone", s));
+    end
+    expect_reg(A_STATUS, 32'h0, 32'h00FF_0000, "parity errors cleared");
 
     // counters clear on any write
     report(24'h1, 9'd120, 0, 0);
@@ -2117,14 +2130,14 @@ module myna_gbf_tb;
     expect_reg(A_DROP_COUNT, ref_drop_count, 32'hFFFF, {what, ": clk_div4 phase probe"});
   endtask
 
-  task automatic load_shadow_with(input bit [3:0] settings, input int magnitude, input int bad_tap);
+  task automatic load_shadow_with(input bit [3:0] settings, input int magnitude, input bit [63:0] bad_taps);
     for (int n = 0; n < 4; n++) begin
       if (!settings[n])
         continue;
       for (int t = 0; t < TAPS; t++) begin
         int value;
         value = random_range(-magnitude, magnitude);
-        wr(A_DIRECT_WR, {1'b0, t == bad_tap, 2'b00, 2'(n), 6'(t), 20'(value)});
+        wr(A_DIRECT_WR, {1'b0, bad_taps[t], 2'b00, 2'(n), 6'(t), 20'(value)});
       end
     end
     wr(A_DIRECT_WR, 32'h8000_0000);
