@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
         set data [$inst findITerm D]
         set data_net [$data getNet]
         set mux [odb::dbInst_create $block [$db findMaster $scan_mux_master] "$scan_mux_prefix$name"]
-        set mux_net [odb::dbNet_create $block "$scan_mux_prefix$name"]
+        # The net gets its own name, since a netlist reader refuses a net and an
+        # instance of the same name.
+        set mux_net [odb::dbNet_create $block "$scan_mux_prefix${name}_out"]
         $data disconnect
         [$mux findITerm A1] connect $data_net
         [$mux findITerm A2] connect $scan_en_inverted

@@ -57,11 +57,17 @@ from = ["rst_div2_n", "rst_div4_n"]
 modes = ["func"]
 reason = "lone domain resets from the chip's reset controller, synchronized into their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
-modes = ["shift"]
-reason = "scan_mode holds every domain reset inactive in shift"
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and the low two address bits are ignored"
 
 # POWER
 
