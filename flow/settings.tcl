@@ -112,3 +112,48 @@ set scan_band 2.7                   ;# row band of the serpentine, 10 rows
 # The divider flops make the divided clocks, and a synchronizer's first
 # stage must not take a chain's data, so neither is swapped.
 set scan_excluded {u_clk_gen.u_div2_flop u_clk_gen.u_div4_flop *.u_sync_*.stage1*}
+
+# CLOCK TREE
+set route_thread_count 8           ;# clock tree, routing, ECO and finish
+set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/myna_gbf_shift.sdc"}]
+set fast_libs [expr {[info exists ::env(PNR_FAST_LIBS)] ? $::env(PNR_FAST_LIBS) : {}}]
+set clock_wire_layer M5
+
+# The divider flops and the matched cells are taken off the core clock while
+# the trees are built, then hung on the core root, so that the divided trees
+# start beside the root and not at a leaf of the core tree.
+set clock_generator_cells {
+    u_clk_gen.u_div2_flop u_clk_gen.u_div4_flop
+    u_clk_gen.u_match_div2 u_clk_gen.u_match_div4
+    u_clk_gen.u_mux_div2.u_cell u_clk_gen.u_mux_div4.u_cell
+    u_clk_gen.u_mux_div2.u_select_inv u_clk_gen.u_mux_div4.u_select_inv
+}
+set root_loads {
+    u_clk_gen.u_div2_flop/CLK u_clk_gen.u_div4_flop/CLK
+    u_clk_gen.u_match_div2/A u_clk_gen.u_match_div4/A
+}
+set clock_generator_pitch 1.512    ;# 28 sites between clock generator cells
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set cts_options {}
+set cts_setup_margin 10.0
+set cts_hold_margin 5.0
+set cts_max_skew 30.0
+
+# GLOBAL AND DETAILED ROUTE
+set extraction_rules $kit_dir/rcx_patterns.rules
+set route_setup_margin 5.0
+set route_hold_margin 3.0
+set route_setup_gate -10.0          ;# an ECO can take back about 1% of the core period
+set route_hold_gate 0.0
+
+# ECO
+set eco_rounds 3
+set eco_setup_margin 2.0
+set eco_hold_margin 2.0
+
+# FINISH
+set filler_masters {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -13,11 +13,13 @@ foreach master {fakeregfile_128x64 fakeram7_64x21 fakeram7_256x32 fakeram_256x64
 read_def $pnr_dir/$stage.def
 
 # Cells, macros, halos and pins only: the supply straps and the cells' own
-# shapes would cover the placement.
+# shapes would cover the placement. A routed stage also shows its signal
+# wires, still without the straps.
+set routed [regexp {^[56]_} $stage]
 save_image -width 640 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {{Shape Types/Routing/*} false} \
+    -display_option [list {Shape Types/Routing/*} [expr {$routed ? "true" : "false"}]] \
     -display_option {Misc/Instances/Pins false} \
     -display_option {Misc/Instances/Names false} \
     $picture
