@@ -5,14 +5,22 @@
 PNR_EXE ?= laypnr
 OPENROAD_EXE ?= openroad
 MAGICK ?= magick
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_DIR ?= $(BUILD)/pnr
 PNR_LOG_DIR := $(PNR_DIR)/logs
 PNR_SDC ?= constraints/$(TOP)_func.sdc
+PNR_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
+
+# Fast-corner copies of the same Liberty files, for hold. The SRAM views
+# are typical only and serve both corners.
+FAST_LIBS := $(subst _SS_,_FF_,$(LIBS))
 
 # Environment of every layout stage
 PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	SDC_FUNC=$(PNR_SDC) PNR_LIBS="$(LIBS)" \
-	PLACE_HOOK=tools/place_hook.tcl PLACE_REPORT_HOOK=tools/place_report.tcl
+	SDC_FUNC=$(PNR_SDC) SDC_SHIFT=$(PNR_SHIFT_SDC) PNR_LIBS="$(LIBS)" PNR_FAST_LIBS="$(FAST_LIBS)" \
+	PLACE_HOOK=tools/place_hook.tcl PLACE_REPORT_HOOK=tools/place_report.tcl \
+	CTS_HOOK=tools/cts_hook.tcl CTS_REPORT_HOOK=tools/cts_report.tcl \
+	ROUTE_REPORT_HOOK=tools/route_report.tcl
 
 # A stage is redone only when the content of its inputs changes. Each stage
 # keeps the checksums of its inputs in a file that is rewritten only when
@@ -25,10 +33,15 @@ endef
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PNR_SDC) $(LIBS) tools/pnr.mk \
 	flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+LAYOUT_INPUTS = $(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) tools/pnr.mk flow/settings.tcl flow/scenes.tcl
+CTS_INPUTS = $(PNR_DIR)/3_place.odb $(LAYOUT_INPUTS) flow/cts.tcl tools/cts_hook.tcl tools/cts_report.tcl
+ROUTE_INPUTS = $(PNR_DIR)/4_cts.odb $(LAYOUT_INPUTS) flow/route.tcl tools/route_report.tcl
+ECO_INPUTS = $(PNR_DIR)/5_route.odb $(LAYOUT_INPUTS) flow/eco.tcl
+FINISH_INPUTS = $(PNR_DIR)/5_eco.odb $(LAYOUT_INPUTS) flow/finish.tcl
 PLACE_INPUTS = $(PNR_DIR)/2_floorplan.odb $(PNR_SDC) $(LIBS) tools/pnr.mk \
 	tools/place_hook.tcl tools/place_report.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place check-floorplan layout-picture FORCE
+.PHONY: floorplan place cts route eco finish check-floorplan clock-report vt-mix layout-picture layout-routed FORCE
 
 FORCE:
 
@@ -60,9 +73,89 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.inputs
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
 
+# CLOCK TREES
+# Trees, propagated clocks, setup and hold repair in both modes at SS and FF
+cts: $(PNR_DIR)/4_cts.odb
+
+$(PNR_DIR)/cts.inputs: $(CTS_INPUTS) FORCE
+	$(call inputs_checksum,$(CTS_INPUTS))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.inputs
+	@mkdir -p $(PNR_LOG_DIR)
+	$(PNR_ENV) $(PNR_EXE) -exit flow/cts.tcl > $(PNR_LOG_DIR)/4_cts.log 2>&1 \
+		|| (tail -n 30 $(PNR_LOG_DIR)/4_cts.log; exit 1)
+	cat $(PNR_DIR)/reports/4_cts_timing.rpt
+
+# ROUTING
+# Global route, repair on its parasitics, detailed route
+route: $(PNR_DIR)/5_route.odb
+
+$(PNR_DIR)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call inputs_checksum,$(ROUTE_INPUTS))
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.inputs
+	@mkdir -p $(PNR_LOG_DIR)
+	$(PNR_ENV) $(PNR_EXE) -exit flow/route.tcl > $(PNR_LOG_DIR)/5_route.log 2>&1 \
+		|| (tail -n 30 $(PNR_LOG_DIR)/5_route.log; exit 1)
+	cat $(PNR_DIR)/reports/5_route_timing.rpt
+
+# ECO
+# Repair rounds on the routed database, on extracted parasitics, for what
+# routing left
+eco: $(PNR_DIR)/5_eco.odb
+
+$(PNR_DIR)/eco.inputs: $(ECO_INPUTS) FORCE
+	$(call inputs_checksum,$(ECO_INPUTS))
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.inputs
+	@mkdir -p $(PNR_LOG_DIR)
+	$(PNR_ENV) $(PNR_EXE) -exit flow/eco.tcl > $(PNR_LOG_DIR)/5_eco.log 2>&1 \
+		|| (tail -n 30 $(PNR_LOG_DIR)/5_eco.log; exit 1)
+	grep -E '^eco: ' $(PNR_LOG_DIR)/5_eco.log
+	cat $(PNR_DIR)/reports/5_eco_timing.rpt
+
+# FINISH
+# Fillers, final checks, the final database, DEF, netlist and SPEF, and the
+# GDS merged by KLayout from the kit's cell layouts
+finish: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/finish.inputs: $(FINISH_INPUTS) FORCE
+	$(call inputs_checksum,$(FINISH_INPUTS))
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.inputs
+	@mkdir -p $(PNR_LOG_DIR)
+	$(PNR_ENV) $(PNR_EXE) -exit flow/finish.tcl > $(PNR_LOG_DIR)/6_final.log 2>&1 \
+		|| (tail -n 30 $(PNR_LOG_DIR)/6_final.log; exit 1)
+	cat $(PNR_DIR)/reports/6_final_timing.rpt
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PNR_DIR)/6_final.def $@ > $(PNR_LOG_DIR)/6_final_gds.log 2>&1 \
+		|| (tail -n 30 $(PNR_LOG_DIR)/6_final_gds.log; rm -f $@; exit 1)
+	tail -n 3 $(PNR_LOG_DIR)/6_final_gds.log
+
 # CHECKS AND PICTURE
 check-floorplan: $(PNR_DIR)/3_place.odb
 	$(PNR_ENV) $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+# Skew and insertion of the routed trees, one session for each corner and
+# mode, on the final parasitics. Every session runs, and any miss fails.
+clock-report: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(PNR_DIR)/reports
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+		libs="$(LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
+		report=$(PNR_DIR)/reports/clock_$${corner}_$${mode}.rpt; rm -f $$report; \
+		$(PNR_ENV) PNR_LIBS="$$libs" CLOCK_REPORT_DB=$(PNR_DIR)/6_final.odb \
+			CLOCK_REPORT_SPEF=$(PNR_DIR)/6_final.spef CLOCK_REPORT_CORNER=$$corner \
+			CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_FILE=$$report \
+			$(PNR_EXE) -exit scripts/clock_report.tcl > $(PNR_LOG_DIR)/clock_$${corner}_$${mode}.log 2>&1 \
+			|| status=1; \
+		cat $$report || { tail -n 20 $(PNR_LOG_DIR)/clock_$${corner}_$${mode}.log; status=1; }; \
+	done; done; exit $$status
+
+vt-mix: $(PNR_DIR)/6_final.odb
+	$(PNR_ENV) VT_MIX_DB=$(PNR_DIR)/6_final.odb $(PNR_EXE) -exit scripts/vt_mix.tcl
 
 # The picture is cut to 16 colours so that it stays small enough for the
 # README.
@@ -70,3 +163,8 @@ layout-picture: $(PNR_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
 		> $(PNR_LOG_DIR)/layout_picture.log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/layout_picture.log; exit 1)
 	$(MAGICK) $(PNR_DIR)/3_place.png -colors 16 -strip doc/layout_placed.png
+
+layout-routed: $(PNR_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_final $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
+		> $(PNR_LOG_DIR)/layout_routed.log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/layout_routed.log; exit 1)
+	$(MAGICK) $(PNR_DIR)/6_final.png -colors 16 -strip doc/layout.png
