@@ -28,7 +28,7 @@ step() {
 step model make model
 step cases make cases-check
 step signoff_function make signoff-function
-step reset_four_state make bench-poppy-x
+step reset_four_state make bench-reset-x
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step synth make synth
