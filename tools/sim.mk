@@ -29,7 +29,7 @@ define check_run
 	fi
 endef
 
-.PHONY: bench bench-build bench-four-state bench-poppy-x bench-random bench-slices
+.PHONY: bench bench-build bench-four-state bench-reset-x bench-random bench-slices
 
 # EVERY RUN OF THE BENCH, TWO-STATE
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -63,7 +63,7 @@ bench-four-state: $(BENCH_SOURCES) $(BENCH_RTL)
 	exit $$failed
 
 # Short four-state run: no control output is unknown once reset has acted.
-bench-poppy-x: $(BENCH_SOURCES) $(BENCH_RTL)
+bench-reset-x: $(BENCH_SOURCES) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; \
 	log=$(BENCH_DIR)/poppy/x_after_reset.log; \
