@@ -35,7 +35,7 @@ ci-early: $(PNR_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/3_place.def
 
 signoff:
-	$(SIGNOFF) run $(CONFIG)
+	bash scripts/signoff_steps.sh
 
 # CI
 
