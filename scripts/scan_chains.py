@@ -89,12 +89,34 @@ class Design:
                         raise ChainError(f"scan mux {inst} has no flop {flop}")
                     found.append(("flop", flop, inversions))
                 elif AND_GATE.match(master) and pin == "B":
-                    output = self.net_of.get((inst, "Y"))
-                    for other, port in self.nets.get(output, []):
-                        match = SCAN_OUT.match(port) if other == "PIN" else None
+                    for port, port_inversions in self.ports_after(self.net_of.get((inst, "Y"))):
+                        match = SCAN_OUT.match(port)
                         if match:
-                            found.append(("out", int(match.group(1)), inversions))
+                            found.append(("out", int(match.group(1)), inversions + port_inversions))
                 elif BUFFER.match(master) and pin == "A":
+                    pending.append((self.output_net(inst, "Y"), inversions))
+                elif INVERTER.match(master) and pin == "A":
+                    pending.append((self.output_net(inst, "Y"), inversions + 1))
+        return found
+
+
+    def ports_after(self, net):
+        """Ports that a net reaches through buffers and inverters, such as the
+        port buffers that the clock tree stage adds."""
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inversions = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.nets.get(net, []):
+                if inst == "PIN":
+                    found.append((pin, inversions))
+                    continue
+                master = self.masters.get(inst, "")
+                if BUFFER.match(master) and pin == "A":
                     pending.append((self.output_net(inst, "Y"), inversions))
                 elif INVERTER.match(master) and pin == "A":
                     pending.append((self.output_net(inst, "Y"), inversions + 1))
