@@ -36,12 +36,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Delay cells on the core root to balance the divided trees put core insertion at 350 to 438 ps against 350.
      - serious
      - No delay cells on the core path. The divided trees are built shallower and land 0 to 60 ps after the core sinks.
-     - clock tree stage and the skew report at SS and FF (not built yet)
+     - clock report at SS and FF (run R2: core insertion 260 ps, no delay cells)
    * - R6
      - In shift mode the divided muxes passed ``scan_clk`` straight through, so the divided trees arrived about 59 ps earlier than in func, and hold fixed in func failed in shift.
      - serious
      - The divided muxes take their test clock from the core mux output through a cell matched to the divider flop.
-     - sign-off hold in ``shift`` at FF, skew report in both modes (not built yet)
+     - sign-off hold in ``shift`` at FF, clock report in both modes (run R2: shift within 6 ps of func)
    * - R7
      - The outline was sized from a netlist without scan. The swap to scan flops adds about 330 um2, taking a 54% start to about 56.4%.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A clock-gate test enable tied to ``scan_en`` and held at 1 in the flow left gated registers untimed, so shift paths got no hold repair.
      - minor
      - The flow leaves ``scan_en`` free and holds only ``scan_mode``.
-     - flow SDC variant, sign-off hold in ``shift`` at FF (not built yet)
+     - flow SDC variant, sign-off hold in ``shift`` at FF
    * - R15
      - Reset release one cycle apart, or one dropped sample, put one antenna on the opposite decimation phase until the next core reset. Outputs were offset by one input sample, 44 degrees at 15 MHz.
      - serious

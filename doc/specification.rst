@@ -278,6 +278,15 @@ The testbench prints three figures from its sustained workload run, which the sp
      - the largest number of clk_div2 cycles from the edge that captures a triggering report to the shadow bank reading complete
      - at most 1,024
 
+Clock trees
+-----------
+
+The clock root sits at the middle of the south edge. A root buffer beside the core clock mux drives the core tree and, directly, the two divider flops and the cells matched to them, so the three trees start within a few microns of each other. A divided clock's insertion includes the divider flop and its mux, so its tree is built shallower: after the trees are built, the buffers and clock gates of the two divided trees and the clock generator cells are swapped to SLVT. No delay cell is put on any clock path (design review R5).
+
+The targets are skew within 80 ps in each domain and between clk_core sinks and divided sinks, and insertion from the ``clk_core`` pin of at most 350 ps (clk_core) and 420 ps (divided clocks). Run R2 reached about 260 ps on clk_core and 265 to 282 ps on the divided clocks at SS, with the divided sinks 5 to 22 ps after the core sinks. The SRAM clock pins stay on the trees that the tree builder makes for them with their registers (run C2). The project's clock report measures all of this at SS and FF in both modes.
+
+Hold is closed at FF in both modes. The flow leaves ``scan_en`` free and holds only ``scan_mode``, so that registers behind the clock gates are timed and shift paths get hold repair (design review R14).
+
 Floorplan
 ---------
 
