@@ -30,11 +30,17 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID
-# The SRAM supply pins are M4 bars across the whole macro, taken up by the
-# M5 straps that run over it.
+# The SRAM supply pins are M4 bars across the whole macro. The core's M5
+# straps cross a small SRAM once or twice, and those few vias alone dropped
+# 3.7% at a coefficient SRAM where the cells around it dropped 1.4%, so
+# each SRAM gets fine M5 straps of its own, joined to the M6 mesh above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
+    -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
+    -offset [dict get $macro_strap_m5 offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

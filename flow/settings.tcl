@@ -69,6 +69,7 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
 set strap_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
 set strap_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.54}   ;# over each SRAM
 set cut_pitch_m6_m7 0.078           ;# V6 spacing rule, 45 nm between cuts
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
