@@ -29,7 +29,7 @@ cases-check:
 # SIGN-OFF
 
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 ci-early: $(PNR_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/3_place.def

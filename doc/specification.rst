@@ -316,7 +316,7 @@ The outline is fixed from the first synthesis mapped to scan flops (run S1 and P
      - 1
      - 702
 
-At 54% starting utilization the core needs about 14,350 um2. With the 1.5:1 aspect this is 147.85 x 97.20 um (53.9%), on the row and track grid, and the die adds a 2.16 um margin on each side: 152.44 x 101.52 um.
+At 54% starting utilization the core needs about 14,350 um2. With the 1.5:1 aspect this is 147.85 x 97.20 um (53.9%), on the row and track grid, and the die adds a 2.16 um margin on each side: 152.17 x 101.52 um.
 
 The layout follows the data flow, west to east:
 

@@ -36,8 +36,73 @@ One row per run that decided something. Each run is named by its stage and a num
      - not routed
      - 5,518
      - 37,497 (2,117 taps)
+   * - C1
+     - 09fe8c3
+     - clock tree trials (divider flops on the root)
+     - placement estimates; divided sinks 380 to 420 ps against core 239 to 317 ps
+     - 0
+     - -373.6 before, not rerun
+     - not routed
+     - not routed
+     - 
+     - 
+   * - C2
+     - 09fe8c3
+     - clock tree trial (SRAM clock pins)
+     - clk_core skew 78.2 ps moved, 22.5 ps kept
+     - 0
+     - 
+     - not routed
+     - not routed
+     - 
+     - 
+   * - C3
+     - 09fe8c3
+     - clock tree trial (divided trees in SLVT)
+     - core/div2 skew 141.1 to 43.9 ps at SS
+     - 0
+     - 
+     - not routed
+     - not routed
+     - 
+     - 
+   * - R1
+     - 09fe8c3
+     - routed, before and after port buffers
+     - +20.3 / +30.5 / +25.2 (after)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 5,715
+     - 36,930 (no taps or fill)
+   * - R2
+     - 69915ad
+     - GDS
+     - +29.9 / +32.5 / +35.1
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 5,715
+     - 36,930 (no taps or fill)
+   * - E1
+     - 69915ad
+     - ECO stage on a copy of R2 with a 12 ps hold target
+     - +29.8 (clk_core)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 
+     - +546 hold buffers
 
 Records:
 
 - S1, first synthesis and the choice of ``SLICES``: ``s1_first_synthesis.rst``
 - P1, first placement: ``p1_first_placement.rst``
+- C1 to C3, clock tree trials: ``c1_divider_flops_on_root.rst``, ``c2_sram_clock_pins.rst``, ``c3_divided_trees_slvt.rst``
+- R1, port buffers: ``r1_port_buffers.rst``
+- R2, routed run to GDS: ``r2_routed_run.rst``
+- E1, ECO stage exercised: ``e1_eco_trial.rst``
+- K1, the clock report and Vt check seen to fail: ``k1_checks_seen_to_fail.rst``

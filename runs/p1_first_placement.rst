@@ -3,7 +3,7 @@ P1: first placement
 
 Synthesis, floorplan, power grid, scan swap, global placement, chain stitching, repair and detailed placement of commit 1444bd0, 4 threads.
 
-Floorplan. The outline is 152.44 x 101.52 um (1.50:1), with a core of 147.85 x 97.20 um. The cells counted at scan-flop area (5,292 um2) and the SRAMs (2,460 um2) fill 53.9% of the core at the start. The swap turned 4,751 flops into scan flops and put a scan mux in front of 1,468 flops with an asynchronous clear. Seven were left out: the two divider flops and five first stages of reset synchronizers.
+Floorplan. The outline is 152.17 x 101.52 um (1.50:1), with a core of 147.85 x 97.20 um. The cells counted at scan-flop area (5,292 um2) and the SRAMs (2,460 um2) fill 53.9% of the core at the start. The swap turned 4,751 flops into scan flops and put a scan mux in front of 1,468 flops with an asynchronous clear. Seven were left out: the two divider flops and five first stages of reset synchronizers.
 
 Result:
 

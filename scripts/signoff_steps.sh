@@ -36,7 +36,7 @@ step scan_shift_final make scan-shift SCAN_DIR=build/scan/final SCAN_NETLIST=bui
 step layout_picture make layout-routed
 
 # SIGN-OFF
-step signoff signoff run signoff/myna_gbf.toml
+step signoff signoff run signoff/myna_gbf.toml ${SIGNOFF_ARGS:-}
 
 grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' build/signoff_steps/signoff.log
 for name in "${failures[@]}"; do

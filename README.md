@@ -20,7 +20,7 @@ The picture is the placed design of run P1: history SRAMs on the west edge, the 
 | MAC slices | 6 to 9, 8 planned | 8 | S1 |
 | Instances | about 50,000 | 37,497 after placement, before the clock tree | P1 |
 | Starting utilization | 54% | 53.9% | P1 |
-| Outline | 1.5:1, long west to east | 152.44 x 101.52 um | P1 |
+| Outline | 1.5:1, long west to east | 152.17 x 101.52 um | P1 |
 | SLVT share | at most 25% of instances | 6.4% after placement | P1 |
 | Setup and hold at SS and FF, both modes | no negative slack | not run (no clock tree yet) | |
 | Skew and insertion | 80 ps; 350 ps core, 420 ps divided | not run (no clock tree yet) | |
