@@ -96,6 +96,26 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 
      - +546 hold buffers
+   * - I1
+     - 09fe8c3
+     - whole sign-off run (first)
+     - sign-off +37.0 ps setup
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 5,715
+     - IR drop 3.69%: FAIL
+   * - S2
+     - dfc5313
+     - whole sign-off run, SIGNOFF PASS
+     - sign-off +36.0 ps setup
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 5,684
+     - 36,837 (no taps or fill); IR drop 2.39%
 
 Records:
 
@@ -105,4 +125,6 @@ Records:
 - R1, port buffers: ``r1_port_buffers.rst``
 - R2, routed run to GDS: ``r2_routed_run.rst``
 - E1, ECO stage exercised: ``e1_eco_trial.rst``
+- I1, static drop at the coefficient SRAMs: ``i1_sram_straps.rst``
+- S2, the whole sign-off run that passed: ``s2_signoff.rst``
 - K1, the clock report and Vt check seen to fail: ``k1_checks_seen_to_fail.rst``
