@@ -14,6 +14,7 @@ include tools/flow.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/views.mk
 
 # MODEL AND CASES
 

@@ -54,4 +54,13 @@ Registers
 Power
 -----
 
-- The block's own static IR drop is kept within its share of the 3% limit. The chip's grid must feed M9 above the block.
+- The block's supply pins are its fourteen M9 straps per rail. Fed over those straps, its own static drop is 2.39% at the specification's SRAM powers (run S2). The chip's grid adds its own drop on top, and must feed every M9 strap.
+
+Views
+-----
+
+- ``make views`` writes the abstract LEF, a Liberty timing model at SS, TT and FF (each from a session with that corner alone, without the inputs' driving cell), the netlist, SPEF, GDS and both SDCs as the timer read them.
+- The timing models have ``clk_core`` as their only clock. The AXI4-Lite ports (clk_div2) and the leakage report port (clk_div4) are therefore timed against ``clk_core`` edges in the model, and the chip's constraints must give those ports two and four core cycles, with matching hold, for the divided clock phase that ``div_sync`` sets.
+- The models are for functional mode with ``scan_en`` low. The scan pins have no arcs.
+- The models carry the block's 5% OCV and the 10% SRAM derate inside them. The SRAM views are typical only, so the models are estimates there.
+- The LEF blocks every layer over the whole block, so the chip does not route over it.
