@@ -1,0 +1,67 @@
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF and both SDC files from one session, and
+# a Liberty timing model from one session a corner. laypnr writes them from
+# the final database, and OpenROAD reads them back in the check.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
+VIEWS_THREADS ?= 2
+VIEW_CORNERS ?= ss ff tt
+
+# Typical-corner copies of the cell Liberty, which only the views read. The
+# SRAM views are typical already and are shared with the other corners.
+VIEWS_LIB_DIR := $(abspath $(VIEWS_DIR))/lib
+TYPICAL_LIBS := $(foreach lib,$(LIBS),$(if $(findstring _SS_,$(notdir $(lib))),\
+	$(VIEWS_LIB_DIR)/$(subst _SS_,_TT_,$(notdir $(lib))),$(lib)))
+corner_libs = $(if $(filter ff,$(1)),$(FAST_LIBS),$(if $(filter tt,$(1)),$(TYPICAL_LIBS),$(LIBS)))
+
+VIEWS_ENV = $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_COMMON_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef tools/views.mk \
+	flow/settings.tcl flow/views.tcl
+ABSTRACT_INPUTS = $(VIEWS_COMMON_INPUTS) $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds \
+	$(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) flow/scenes.tcl
+ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef .gds _func.sdc _shift.sdc)
+VIEW_FILES = $(ABSTRACT_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+.PHONY: views views-check
+
+$(VIEWS_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(VIEWS_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+# ABSTRACT, NETLIST, PARASITICS, GDS AND CONSTRAINTS
+$(VIEWS_DIR)/abstract.inputs: $(ABSTRACT_INPUTS) FORCE
+	$(call inputs_checksum,$(ABSTRACT_INPUTS))
+
+$(ABSTRACT_FILES) &: $(VIEWS_DIR)/abstract.inputs
+	@mkdir -p $(VIEWS_LOG_DIR)
+	$(VIEWS_ENV) VIEWS_STEP=abstract $(PNR_EXE) -exit flow/views.tcl > $(VIEWS_LOG_DIR)/abstract.log 2>&1 \
+		|| (tail -n 30 $(VIEWS_LOG_DIR)/abstract.log; rm -f $(ABSTRACT_FILES); exit 1)
+	grep '^views: ' $(VIEWS_LOG_DIR)/abstract.log
+
+# TIMING MODELS
+# $(call corner_view,CORNER) gives the rules of one corner's model.
+define corner_view
+$(VIEWS_DIR)/$(1).inputs: $(VIEWS_COMMON_INPUTS) $(PNR_SDC) $(call corner_libs,$(1)) FORCE
+	$$(call inputs_checksum,$(VIEWS_COMMON_INPUTS) $(PNR_SDC) $(call corner_libs,$(1)))
+
+$(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_DIR)/$(1).inputs
+	@mkdir -p $(VIEWS_LOG_DIR)
+	$$(VIEWS_ENV) PNR_LIBS="$(call corner_libs,$(1))" VIEWS_STEP=$(1) \
+		$$(PNR_EXE) -exit flow/views.tcl > $(VIEWS_LOG_DIR)/$(1).log 2>&1 \
+		|| (tail -n 30 $(VIEWS_LOG_DIR)/$(1).log; rm -f $$@; exit 1)
+	grep -E '^(views: |worst slack)' $(VIEWS_LOG_DIR)/$(1).log
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
+
+# CHECK
+# OpenROAD reads the views back and holds them to the final DEF.
+views-check: views $(PNR_DIR)/6_final.def
+	VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(PNR_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" \
+		$(OPENROAD_EXE) -no_init -exit scripts/check_views.tcl
