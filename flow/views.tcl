@@ -15,7 +15,7 @@ file mkdir $views_dir
 # Both SDC files are read with both corners, as in the final stage, so that
 # the written constraints give the same reference pins for the port budgets.
 # write_sdc resolves the budgets to plain numbers, so the written files do
-# not need the helper that the project's SDC files source.
+# not need the port-budget procedures that the project's SDC files source.
 if {$view eq "abstract"} {
     source [file join [file dirname [info script]] scenes.tcl]
     read_spef $spef
