@@ -761,7 +761,8 @@ def write_cases(root, names):
 
 def compare(committed, generated, names):
     differences = []
-    present = sorted(p.name for p in committed.iterdir() if p.is_dir()) if committed.exists() else []
+    # Only folders with an events file are cases; the fault patches beside them are not.
+    present = sorted(p.name for p in committed.iterdir() if (p / "events.txt").exists()) if committed.exists() else []
     for extra in sorted(set(present) - set(names)):
         differences.append(f"{extra}: committed but not generated")
     for name in names:

@@ -73,3 +73,15 @@ reason = "registers are 32-bit words and the low two address bits are ignored"
 
 [power]
 mode = "func"
+
+# FAULTS
+
+[[fault]]
+patch = "tests/cases/faults/awready_reset.patch"
+command = "make bench-reset-x"
+says = "AXI ready or valid high while the clk_div2 domain is in reset"
+
+[[fault]]
+patch = "tests/cases/faults/case_edit.patch"
+command = "make cases-check"
+says = "differs from the generator's output"
