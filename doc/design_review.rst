@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An input that stopped after the first sample of a pair held that output in flight for ever. Its bank could never be written, so regeneration never ended and AXI accesses to the shape window and the direct write hung.
      - serious
      - A pair whose second sample does not come within 48 core cycles is abandoned and releases its bank.
-     - ``boundary`` (input gap of more than 48 cycles abandons the pair). A regeneration after a stream that stops on an odd sample is not yet tested.
+     - ``boundary`` (input gap of more than 48 cycles abandons the pair), ``regen`` (stream stopped on the first sample of a pair 110 and 4 cycles before a swap, then a regeneration into the bank that the pair held, with ``SHAPE_CMD`` and ``DIRECT_WR`` during and after it)
    * - R17
      - Nothing cleared the shadow complete flag, so after a lone ``rst_div2_n`` during a second regeneration, or after a swap, a half-written or older bank could be swapped in.
      - serious

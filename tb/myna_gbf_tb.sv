@@ -2298,7 +2298,146 @@ module myna_gbf_tb;
     ref_regen_count = 0;
     check_counters("REGEN_COUNT written");
     cycles(300);
+
+    // stream stopped on the first sample of a pair (R16)
+    stream_stop(0);
+    stream_stop(1);
+
+    // the bank that the second lone pair held takes writes again
+    load_shadow(4'b1111, 1 << 15);
+    slot_boundary(1);
+    cycles(20);
+    check_bank("swap after the stopped streams");
+    cycles(300);
     drain_outputs();
+  endtask
+
+  // STREAM STOPPED ON THE FIRST SAMPLE OF A PAIR
+  // The open pair holds the active bank, which becomes the shadow at the
+  // next swap. The regenerator can then write it only if the pair was
+  // abandoned, by the 48-cycle limit (at_slot = 0) or by the slot_start
+  // that swaps (at_slot = 1). A lone sample follows in each case, placed so
+  // that it would complete the old pair had that not been abandoned.
+  task automatic stream_stop(input bit at_slot);
+    string what;
+    logic [31:0] status;
+    longint first_edge;
+    longint seen_at_stop;
+    longint owed;
+    longint checked;
+    int tap;
+    logic [7:0] shape_addr;
+
+    what = at_slot ? "stream stopped 4 cycles before the swap" :
+                     "stream stopped 110 cycles before the swap";
+
+    // bank 0 active, bank 1 complete
+    traffic_on = 1;
+    if (ref_active) begin
+      load_shadow(4'b1111, 1 << 15);
+      slot_boundary(1);
+      cycles(20);
+      check_bank({what, ": bank 0 made active"});
+    end
+    load_shadow(4'b1111, 1 << 15);
+    rd(A_STATUS, status);
+    if (status[S_COMPLETE] !== 1 || status[S_RUNNING] !== 0 || ref_active !== 0)
+      fail($sformatf("bench: %s: STATUS %h before the stop", what, status));
+
+    // stop right after the first sample of a pair
+    while (!(ref_pair_open && ref_pair_edge == edge_count))
+      @(negedge clk_core);
+    traffic_on = 0;
+    first_edge = ref_pair_edge;
+    seen_at_stop = outputs_seen;
+    owed = expq.size();
+
+    if (at_slot) begin
+      slot_at(first_edge + 4);
+      lone_sample(first_edge + 16);
+    end else begin
+      lone_sample(first_edge + 48);
+    end
+    if (!ref_pair_open || ref_pair_edge != edge_count)
+      fail($sformatf("bench: %s: lone sample not booked as a new pair", what));
+    if (!at_slot) begin
+      slot_at(first_edge + 110);
+    end
+    cycles(20);
+    check_bank({what, ": swap"});
+
+    // regeneration into the bank that the abandoned pair held
+    cycles(40);
+    symbol_reports(1 << 20);
+    if (!last_report_triggered)
+      fail($sformatf("bench: %s: no trigger", what));
+    wait_running(what);
+    if (!at_slot) begin
+      // SHAPE_CMD waits for the regeneration
+      shape_addr = 8'(random_range(0, 255));
+      wr(A_SHAPE_ADDR, shape_addr);
+      wr(A_SHAPE_CMD, 32'h2);
+      rd(A_STATUS, status);
+      if (status[S_RUNNING] !== 0)
+        fail($sformatf("%s: SHAPE_CMD answered while the regeneration ran", what));
+      expect_reg(A_SHAPE_RDATA0, ref_shape_rdata0, 32'hFFFF_FFFF, {what, ": shape word"});
+      expect_reg(A_SHAPE_RDATA1, ref_shape_rdata1, 32'hFFFF_FFFF, {what, ": shape word"});
+    end else begin
+      // DIRECT_WR waits for the regeneration and lands after its writes
+      tap = random_range(0, TAPS - 1);
+      wr(A_DIRECT_WR, {4'b0000, 2'(ref_setting), 6'(tap), 20'(random_range(-(1 << 15), 1 << 15))});
+      rd(A_STATUS, status);
+      if (status[S_RUNNING] !== 0 || status[S_COMPLETE] !== 0)
+        fail($sformatf("%s: after DIRECT_WR STATUS is %h", what, status));
+      wr(A_DIRECT_WR, 32'h8000_0000);
+    end
+    finish_regeneration(what);
+    check_counters(what);
+
+    // SHAPE_CMD and DIRECT_WR after it
+    shape_addr = 8'(random_range(0, 255));
+    wr(A_SHAPE_ADDR, shape_addr);
+    wr(A_SHAPE_WDATA0, random32());
+    wr(A_SHAPE_WDATA1, random32());
+    wr(A_SHAPE_CMD, 32'h1);
+    wr(A_SHAPE_CMD, 32'h2);
+    expect_reg(A_SHAPE_RDATA0, ref_shape_rdata0, 32'hFFFF_FFFF, {what, ": shape word written after"});
+    expect_reg(A_SHAPE_RDATA1, ref_shape_rdata1, 32'hFFFF_FFFF, {what, ": shape word written after"});
+    tap = random_range(0, TAPS - 1);
+    wr(A_DIRECT_WR, {4'b0000, 2'(ref_setting), 6'(tap), 20'(random_range(-(1 << 15), 1 << 15))});
+    wr(A_DIRECT_WR, 32'h8000_0000);
+    poll_reg(A_STATUS, 32'h1 << S_COMPLETE, 32'h1 << S_COMPLETE, 400, {what, ": commit after"});
+
+    // no output from either abandoned pair
+    if (outputs_seen - seen_at_stop != owed || expq.size() != 0)
+      fail($sformatf("%s: %0d outputs while the stream was stopped, %0d owed", what,
+                     outputs_seen - seen_at_stop, owed));
+
+    // stream back on the new coefficients
+    slot_boundary(1);
+    cycles(20);
+    check_bank({what, ": swap to the regenerated bank"});
+    checked = outputs_checked;
+    traffic_wait = 0;
+    traffic_on = 1;
+    cycles(400);
+    if (outputs_checked - checked < 16)
+      fail($sformatf("bench: %s: %0d outputs checked after the stream resumed", what,
+                     outputs_checked - checked));
+  endtask
+
+  // Called at a falling edge. The sample or slot_start is captured at
+  // `at_edge`, and the task returns at the falling edge of that cycle.
+  task automatic lone_sample(input longint at_edge);
+    cycles(int'(at_edge - 1 - edge_count));
+    req_sample_data = random32();
+    req_sample = 1;
+    @(negedge clk_core);
+  endtask
+
+  task automatic slot_at(input longint at_edge);
+    cycles(int'(at_edge - 1 - edge_count));
+    slot(1, 1);
   endtask
 
   // RESET HELPERS
