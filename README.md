@@ -62,6 +62,5 @@ Other targets: `make bench` (every bench run), `make synth`, `make floorplan`, `
 ## Open items
 
 - The three surviving mutants change nothing that the specification defines; [tb/README.rst](tb/README.rst) says why for each.
-- A regeneration after an input stream that stops on an odd sample (design review R16) is not tested yet.
 - The FF hold margin is 7.5 ps. The chip's flat timing may want more, which the ECO stage can add (run E1 added 8 ps with 546 buffers on a copy).
 - The SRAMs have no layout and typical-only timing, so their paths, DRC and LVS rest on their abstracts.
