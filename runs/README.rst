@@ -116,6 +116,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,684
      - 36,837 (no taps or fill); IR drop 2.39%
+   * - S3
+     - 50965fd
+     - whole sign-off run with views and faults, SIGNOFF PASS
+     - sign-off +36.0 ps setup
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 5,684
+     - same as S2
 
 Records:
 
@@ -127,4 +137,5 @@ Records:
 - E1, ECO stage exercised: ``e1_eco_trial.rst``
 - I1, static drop at the coefficient SRAMs: ``i1_sram_straps.rst``
 - S2, the whole sign-off run that passed: ``s2_signoff.rst``
+- S3, the final sign-off run: ``s3_signoff_final.rst``
 - K1, the clock report and Vt check seen to fail: ``k1_checks_seen_to_fail.rst``

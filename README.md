@@ -4,9 +4,9 @@ Myna-GBF is the guard-band receive filter of one receive antenna in a subband-fu
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run S2: history SRAMs on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east.
+The picture is the routed design of runs S2 and S3: history SRAMs on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east.
 
-**Status: signed off.** Run S2 (commit dfc5313, `make signoff` from an empty build folder) gave SIGNOFF PASS, and every check of the project's own passed. The RTL is frozen (see below).
+**Status: signed off.** Run S3 (commit 50965fd, `make signoff` from an empty build folder) gave SIGNOFF PASS with all 30 applicable checks, and every check of the project's own passed. Run S2 before it gave the same figures. The RTL is frozen (see below).
 
 ## Targets and results
 
