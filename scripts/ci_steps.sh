@@ -3,26 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@" >"build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "=== $name: PASS ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-        tail -n 30 "build/ci/$name.log"
-    fi
-}
+LOG_DIR=build/ci
+source scripts/steps.sh
 
 # FUNCTION
 step model make model
@@ -39,8 +21,4 @@ step scan_shift make scan-shift
 step early make ci-early
 step floorplan_check make check-floorplan
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps

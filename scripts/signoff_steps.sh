@@ -3,26 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/signoff_steps
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@" >"build/signoff_steps/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "=== $name: PASS ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of build/signoff_steps/$name.log:"
-        tail -n 30 "build/signoff_steps/$name.log"
-    fi
-}
+LOG_DIR=build/signoff_steps
+source scripts/steps.sh
 
 # LAYOUT TO GDS
 step layout make finish
@@ -40,8 +22,4 @@ step views make views views-check
 step signoff signoff run signoff/myna_gbf.toml ${SIGNOFF_ARGS:-}
 
 grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' build/signoff_steps/signoff.log
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps
