@@ -95,3 +95,7 @@ max = 32
 [[goal]]
 figure = "bench_regen_cycles"
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"
+max = 15450
