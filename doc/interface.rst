@@ -370,6 +370,8 @@ Register map
 
 Status fields from other domains are read as they stand at the clk_div2 edge that samples them. A clear written in the same cycle as a new event may lose either one, and the order is free.
 
+After a lone ``rst_div2_n``, ``regen_running``, ``level``, the sticky bits, ``PEAK_LOWER`` and ``PEAK_UPPER`` read 0, because the reset clears them or the registers that hold them. ``active_bank``, ``coef_valid`` and ``avg_clearing`` are kept in the core and clk_div4 domains, which the reset does not touch, so they read the same as before it. ``shadow_complete`` is neither set nor cleared by the reset. It reads 0 when the reset stopped a regeneration after one of its writes was taken, and otherwise keeps its value.
+
 Concurrent requests
 -------------------
 
@@ -382,6 +384,8 @@ Concurrent requests
      - The write is served first. The read then returns the written value.
    * - ``SHAPE_CMD`` while a regeneration runs
      - The command waits until the regeneration ends, then reads or writes the shape memory. The write response is sent after that. A regeneration that starts while a command is executing waits for that one access.
+   * - Regeneration triggered while a ``SHAPE_CMD`` access executes
+     - The regeneration starts after that access. Software can't tell which of the two reached the shape memory first, so a regeneration that meets a ``SHAPE_CMD`` write uses either the old or the new word, and every other word as stored. A read returns the stored word either way, and the response always follows the access.
    * - ``SHAPE_CMD`` with both bits set
      - Only the write is done.
    * - ``DIRECT_WR`` while a regeneration runs
@@ -398,6 +402,8 @@ Concurrent requests
      - The open pair is abandoned and produces no output.
    * - ``slot_start`` while a regeneration runs or a write is in flight
      - The swap is skipped and counted. The setting and shift copies are still taken.
+   * - ``slot_start`` within a few core cycles of a ``DIRECT_WR`` or its commit
+     - The order is free, but the swap always takes the shadow bank whole, never a mix. A ``slot_start`` captured before the data write is taken swaps in the shadow contents without it, and the write then goes into the new shadow bank. One captured while the write or commit is in the write channel or the core write pipeline, or after the write and before the commit has landed, skips the swap and counts it. One captured after the commit has landed swaps in the written contents. ``STATUS.active_bank`` and ``SKIP_COUNT`` show which happened.
    * - Trigger while a regeneration runs
      - The regeneration restarts at level select with the new snapshot.
    * - Reports in adjacent clk_div4 cycles
