@@ -41,7 +41,7 @@ FINISH_INPUTS = $(PNR_DIR)/5_eco.odb $(LAYOUT_INPUTS) flow/finish.tcl
 PLACE_INPUTS = $(PNR_DIR)/2_floorplan.odb $(PNR_SDC) $(LIBS) tools/pnr.mk \
 	tools/place_hook.tcl tools/place_report.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place cts route eco finish check-floorplan clock-report vt-mix layout-picture layout-routed FORCE
+.PHONY: floorplan place cts route eco finish check-floorplan clock-report vt-mix layout-picture layout-floorplan layout-routed FORCE
 
 FORCE:
 
@@ -163,6 +163,16 @@ layout-picture: $(PNR_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
 		> $(PNR_LOG_DIR)/layout_picture.log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/layout_picture.log; exit 1)
 	$(MAGICK) $(PNR_DIR)/3_place.png -colors 16 -strip doc/layout_placed.png
+
+# Floorplan picture: placement, macros and pins with the M8 and M9 straps
+# laid over them, M9 in orange and M8 in cyan, half transparent
+layout-floorplan: $(PNR_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_final PICTURE=$(PNR_DIR)/floorplan_cells.png \
+		PICTURE_STRAPS=$(PNR_DIR)/floorplan_straps.png $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
+		> $(PNR_LOG_DIR)/layout_floorplan.log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/layout_floorplan.log; exit 1)
+	$(MAGICK) $(PNR_DIR)/floorplan_straps.png -fuzz 6% -fill '#ff9900' -opaque '#7c9630' -fill '#33ddff' -opaque '#532c89' \
+		-fuzz 8% -transparent black -channel A -evaluate multiply 0.5 +channel $(PNR_DIR)/floorplan_straps_overlay.png
+	$(MAGICK) $(PNR_DIR)/floorplan_cells.png $(PNR_DIR)/floorplan_straps_overlay.png -composite -colors 32 -strip doc/layout_floorplan.png
 
 layout-routed: $(PNR_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_final $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
