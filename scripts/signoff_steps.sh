@@ -16,6 +16,7 @@ step vt_mix make vt-mix
 step reset_four_state make bench-reset-x
 step scan_shift_final make scan-shift SCAN_DIR=build/scan/final SCAN_NETLIST=build/pnr/6_final.v SCAN_DEF=build/pnr/6_final.def
 step layout_picture make layout-routed
+step layout_floorplan make layout-floorplan
 step views make views views-check
 
 # SIGN-OFF
