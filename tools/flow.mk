@@ -36,7 +36,7 @@ KIT_LIBS := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
 LIB_COPY_DIR := $(abspath $(BUILD))/synth/lib
 LIBS := $(foreach lib,$(KIT_LIBS),$(LIB_COPY_DIR)/$(notdir $(lib:.gz=)))
 
-.PHONY: synth eq-synth eq-placed
+.PHONY: synth eq-synth eq-placed FORCE
 
 $(LIB_COPY_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
@@ -46,10 +46,31 @@ $(LIB_COPY_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes, not their dates.
+# $(call inputs_checksum,FILES) keeps the checksums of a stage's inputs in a
+# file that is rewritten only when they differ, and the stage depends on
+# that file alone.
+define inputs_checksum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
 # SYNTHESIS
+# The slice count is a parameter, not a file, so its value is checksummed too
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard design.json) $(LIBS) tools/synth.tcl $(SYNTH_SDC)
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard design.json) $(LIBS) tools/synth.tcl $(SYNTH_SDC)
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "SLICES=$(SLICES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL_LIST=$(SYNTH_DIR)/rtl.f SYNTH_LIBS="$(LIBS)" \
