@@ -21,8 +21,9 @@ ABSTRACT_INPUTS = $(VIEWS_COMMON_INPUTS) $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final
 	$(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) flow/scenes.tcl
 ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef .gds _func.sdc _shift.sdc)
 VIEW_FILES = $(ABSTRACT_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+CHIP_SIDE_VIEW = $(VIEWS_DIR)/$(TOP)_chip.sdc
 
-.PHONY: views views-check
+.PHONY: views views-check chip-check chip-check-ss chip-check-ff
 
 $(VIEWS_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
@@ -32,7 +33,13 @@ $(VIEWS_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(CHIP_SIDE_VIEW)
+
+# CHIP-SIDE CONSTRAINTS
+# Copied as they stand. They are no input of the models or of the check.
+$(CHIP_SIDE_VIEW): constraints/$(TOP)_chip.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ABSTRACT, NETLIST, PARASITICS, GDS AND CONSTRAINTS
 $(VIEWS_DIR)/abstract.inputs: $(ABSTRACT_INPUTS) FORCE
@@ -65,3 +72,30 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
 views-check: views $(PNR_DIR)/6_final.def
 	VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(PNR_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" \
 		$(OPENROAD_EXE) -no_init -exit scripts/check_views.tcl
+
+# CHIP-SIDE CHECK
+# OpenSTA times a small top around one block model, one corner a session,
+# with the kit's RVT flops. CHIP_SIDE_SDC= runs it without the chip-side lines.
+STA_EXE ?= sta
+CHIP_DIR ?= $(BUILD)/chip
+CHIP_THREADS ?= 4
+CHIP_SIDE_SDC ?= $(CHIP_SIDE_VIEW)
+CHIP_TOP_FILES = tests/chip_top/chip_top.v tests/chip_top/chip_top.sdc tests/chip_top/chip_top.tcl
+chip_cell_libs = $(filter %/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib %/asap7sc7p5t_SIMPLE_RVT_$(1)_nldm_211120.lib,\
+	$(LIBS) $(FAST_LIBS))
+
+# $(call chip_corner,CORNER,KIT CORNER) gives the rule of one corner.
+define chip_corner
+chip-check-$(1): $(VIEWS_DIR)/$(TOP)_$(1).lib $(CHIP_SIDE_VIEW) $(call chip_cell_libs,$(2)) $(CHIP_TOP_FILES)
+	@mkdir -p $(CHIP_DIR)
+	CHIP_CORNER=$(1) CHIP_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib CHIP_CELL_LIBS="$(call chip_cell_libs,$(2))" \
+		CHIP_SIDE_SDC="$$(CHIP_SIDE_SDC)" timeout 600 $$(STA_EXE) -threads $$(CHIP_THREADS) -no_init -exit \
+		tests/chip_top/chip_top.tcl > $(CHIP_DIR)/chip_$(1).log 2>&1; \
+		status=$$$$?; sed -n '/^chip-check: corner/,$$$$p' $(CHIP_DIR)/chip_$(1).log | grep -v '^Warning'; \
+		test $$$$status -eq 0 && grep -q '^chip-check: PASS' $(CHIP_DIR)/chip_$(1).log
+endef
+
+$(eval $(call chip_corner,ss,SS))
+$(eval $(call chip_corner,ff,FF))
+
+chip-check: chip-check-ss chip-check-ff
