@@ -29,7 +29,7 @@ define check_run
 	fi
 endef
 
-.PHONY: bench bench-build bench-four-state bench-reset-x bench-random bench-slices
+.PHONY: bench bench-build bench-four-state bench-reset-x bench-random bench-slices bench-saturate
 
 # EVERY RUN OF THE BENCH, TWO-STATE
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -48,6 +48,19 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	  $(call check_run,$$log,$$name); \
 	  grep '^FIGURE' $$log || true; \
 	done < <($(BENCH_RUNS)); \
+	exit $$failed
+
+# COUNTER SATURATION
+# About a million core cycles for the report and swap counts and 48 million
+# for the regeneration count, so both stay out of the run list. make signoff
+# runs them.
+bench-saturate: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	@failed=0; \
+	for run in saturate:3000000 saturate_regen:60000000; do \
+	  test=$${run%%:*}; log=$(BENCH_DIR)/run.test=$$test.log; \
+	  $< +test=$$test +watchdog_cycles=$${run##*:} +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(call check_run,$$log,test=$$test); \
+	done; \
 	exit $$failed
 
 # EVERY RUN, FOUR-STATE
