@@ -74,7 +74,11 @@
       "+test=reset_core",
       "+test=reset_div2",
       "+test=reset_div4",
-      "+test=reset_together"
+      "+test=reset_together",
+      "+test=shape_race",
+      "+test=status_div2",
+      "+test=slot_direct",
+      "+test=config_copy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -347,9 +347,11 @@ module myna_gbf_tb;
   } tag_t;
 
   typedef struct {
-    logic [31:0] data;
-    longint      x2m_edge;
-    bit          check;
+    logic [31:0]      data;
+    longint           x2m_edge;
+    bit               check;
+    logic [2:0][31:0] cand;         // output from each candidate coefficient set
+    logic [2:0]       cand_on;
   } expect_t;
 
   expect_t expq[$];
@@ -396,6 +398,20 @@ module myna_gbf_tb;
   int coef[0:1][0:3][0:63];
   bit coef_known[0:1][0:3][0:63];
   bit coef_bad[0:1][0:3][0:63];
+
+  // Candidate coefficient sets, for a swap whose outcome the interface
+  // leaves open. Pairs that start while they are active expect one of
+  // the sets, and every such output must agree on the same one.
+  int         cand_coef[0:2][0:3][0:63];
+  int         cand_sets = 0;
+  bit         cand_active = 0;
+  bit         cand_arm = 0;         // the next slot_start activates the sets
+  bit         cand_defer = 0;       // ... and its swap or skip is booked later
+  longint     cand_slot_edge = -1;
+  logic [2:0] cand_match;           // sets that every candidate output agreed with
+  int         cand_outputs = 0;
+  bit         cand_mixed = 0;
+  bit         ref_pair_cand;
 
   // averager and regenerator
   logic [31:0] avg_mem[0:1][0:255];
@@ -574,9 +590,12 @@ module myna_gbf_tb;
   endfunction
 
   // false when a coefficient that the output needs was never written
-  function automatic bit filter_output(input longint m, input tag_t tag, output logic [31:0] data);
+  // Set -1 takes the coefficients from the tag's bank, 0 to 2 from a candidate set.
+  function automatic bit filter_output(input longint m, input tag_t tag, output logic [31:0] data,
+                                       input int set = -1);
     longint acc_i;
     longint acc_q;
+    longint c;
     logic [31:0] x;
     data = 0;
     if (!tag.valid)
@@ -584,11 +603,12 @@ module myna_gbf_tb;
     acc_i = 0;
     acc_q = 0;
     for (int k = 0; k < TAPS; k++) begin
-      if (!coef_known[tag.bank][tag.setting][k])
+      if (set < 0 && !coef_known[tag.bank][tag.setting][k])
         return 0;
+      c = (set < 0) ? longint'(coef[tag.bank][tag.setting][k]) : longint'(cand_coef[set][tag.setting][k]);
       x = history_sample(2 * m - k);
-      acc_i += longint'(coef[tag.bank][tag.setting][k]) * longint'($signed(x[31:16]));
-      acc_q += longint'(coef[tag.bank][tag.setting][k]) * longint'($signed(x[15:0]));
+      acc_i += c * longint'($signed(x[31:16]));
+      acc_q += c * longint'($signed(x[15:0]));
     end
     data = {round_saturate(acc_i, tag.shift), round_saturate(acc_q, tag.shift)};
     return 1;
@@ -610,11 +630,19 @@ module myna_gbf_tb;
   task automatic reference_slot(input bit swap);
     ref_seen_slot = 1;
     ref_pair_open = 0;
-    if (swap) begin
-      ref_active = !ref_active;
-      ref_coef_valid = 1;
-    end else begin
-      ref_skip_count++;
+    if (cand_arm) begin
+      cand_arm = 0;
+      cand_active = 1;
+      cand_slot_edge = edge_count + 1;
+    end
+    // a deferred swap or skip is booked by the test once STATUS shows it
+    if (!(cand_active && cand_defer)) begin
+      if (swap) begin
+        ref_active = !ref_active;
+        ref_coef_valid = 1;
+      end else begin
+        ref_skip_count++;
+      end
     end
     ref_setting = regs[A_SETTING >> 2][1:0];
     ref_shift = regs[A_OUT_SHIFT >> 2][4:0];
@@ -644,6 +672,7 @@ module myna_gbf_tb;
       ref_pair_first = data;
       ref_pair_edge = at_edge;
       ref_pair_tag = '{bank: ref_active, valid: ref_coef_valid, setting: ref_setting, shift: ref_shift};
+      ref_pair_cand = cand_active;
       note_parity(ref_pair_tag);
       return;
     end
@@ -651,10 +680,22 @@ module myna_gbf_tb;
     m = ref_words.size();
     ref_words.push_back({ref_pair_first, data});
     if (ref_outputs) begin
-      entry.check = filter_output(m, ref_pair_tag, out);
-      if (!entry.check)
-        fail($sformatf("bench: output %0d needs a coefficient that was never written", m));
-      entry.data = out;
+      entry.cand = 0;
+      entry.cand_on = 0;
+      if (ref_pair_cand) begin
+        entry.check = 0;
+        entry.data = 0;
+        for (int i = 0; i < cand_sets; i++) begin
+          void'(filter_output(m, ref_pair_tag, out, i));
+          entry.cand[i] = out;
+          entry.cand_on[i] = 1;
+        end
+      end else begin
+        entry.check = filter_output(m, ref_pair_tag, out);
+        if (!entry.check)
+          fail($sformatf("bench: output %0d needs a coefficient that was never written", m));
+        entry.data = out;
+      end
       entry.x2m_edge = at_edge;
       expq.push_back(entry);
     end
@@ -681,12 +722,6 @@ module myna_gbf_tb;
 
   task automatic reference_regenerate();
     logic [31:0] peak;
-    logic signed [11:0] weight[0:7];
-    bit known;
-    int bank;
-    longint sum;
-    logic [19:0] c;
-    logic [15:0] shape;
 
     ref_snap[0] = ref_peak[0];
     ref_snap[1] = ref_peak[1];
@@ -698,9 +733,20 @@ module myna_gbf_tb;
     for (int i = 0; i < 3; i++)
       if (peak > regs[(A_THRESH0 >> 2) + i])
         ref_level++;
+    reference_coefficients(!ref_active);
+    ref_regen_busy = 1;
+  endtask
+
+  // coefficients that a regeneration at ref_level writes into `bank`
+  task automatic reference_coefficients(input int bank);
+    logic signed [11:0] weight[0:7];
+    bit known;
+    longint sum;
+    logic [19:0] c;
+    logic [15:0] shape;
+
     for (int j = 0; j < 8; j++)
       weight[j] = regs[(A_WEIGHT >> 2) + 8 * ref_level + j][11:0];
-    bank = !ref_active;
     for (int n = 0; n < 4; n++) begin
       for (int g = 0; g < GROUPS; g++) begin
         known = 1;
@@ -723,7 +769,6 @@ module myna_gbf_tb;
         end
       end
     end
-    ref_regen_busy = 1;
   endtask
 
   // report captured at `at_edge`; returns 1 when it triggered a regeneration
@@ -799,6 +844,12 @@ module myna_gbf_tb;
   int          traffic_gap_min = 9;
   int          traffic_gap_max = 10;
   int          traffic_wait = 0;
+
+  // bulk stimulus for the counter runs
+  bit          flood_reports = 0;   // a report in every clk_div4 cycle
+  logic [8:0]  flood_prb = 9'd130;
+  bit          flood_slots = 0;     // a slot_start every 16 core cycles, swap not predicted
+  longint      flood_last_slot = -1000;
 
   // report in progress
   int          report_left = 0;
@@ -986,6 +1037,11 @@ module myna_gbf_tb;
       sample_data = req_sample_data;
       req_sample = 0;
     end
+    if (flood_slots && !slot && capture - flood_last_slot >= 16) begin
+      slot = 1;
+      dl_value = 0;
+      flood_last_slot = capture;
+    end
     if (traffic_on && !sample) begin
       if (traffic_wait <= 0) begin
         sample = 1;
@@ -1000,6 +1056,8 @@ module myna_gbf_tb;
       apply_case_events(edge_count - base_edge, slot, dl_value, sample, sample_data);
 
     // reports start on a clk_div4 cycle and last all of it
+    if (flood_reports && !req_report && report_left == 0 && phase_now() == 0)
+      start_report(24'h00_0100, flood_prb, 0);
     if (req_report && report_left == 0 && phase_now() == 0) begin
       start_report(req_power, req_prb, req_probe);
       req_report = 0;
@@ -1130,6 +1188,8 @@ module myna_gbf_tb;
     if (entry.check && smp_out_data !== entry.data)
       fail($sformatf("output %0d is %h, expected %h (x[2m] captured at edge %0d)",
                      outputs_seen - 1, smp_out_data, entry.data, entry.x2m_edge));
+    if (entry.cand_on != 0)
+      check_candidates(entry);
     if (latency < 1)
       fail($sformatf("output came %0d edges after its newest sample", latency));
     if (latency > MAX_LATENCY)
@@ -1137,6 +1197,26 @@ module myna_gbf_tb;
     if (latency > worst_latency)
       worst_latency = latency;
     latency_sum += latency;
+  endtask
+
+  task automatic check_candidates(input expect_t entry);
+    logic [2:0] hits;
+    hits = 0;
+    for (int i = 0; i < 3; i++)
+      if (entry.cand_on[i] && smp_out_data === entry.cand[i])
+        hits[i] = 1;
+    cand_outputs++;
+    outputs_checked++;
+    if (hits == 0)
+      fail($sformatf("output %0d is %h, from none of the coefficient sets (%h %h %h, in use %b)",
+                     outputs_seen - 1, smp_out_data, entry.cand[0], entry.cand[1], entry.cand[2],
+                     entry.cand_on));
+    else if ((cand_match & hits) == 0 && !cand_mixed) begin
+      cand_mixed = 1;
+      fail($sformatf("output %0d is %h, from set %b, after outputs from set %b: the sets are mixed",
+                     outputs_seen - 1, smp_out_data, hits, cand_match));
+    end
+    cand_match &= hits;
   endtask
 
   // watchdog
@@ -1462,10 +1542,14 @@ module myna_gbf_tb;
       fail($sformatf("%s: regeneration took %0d clk_div2 cycles", what, regen_seen_cycles));
   endtask
 
+  function automatic logic [31:0] count16(input int count);
+    return (count > 65535) ? 32'hFFFF : 32'(count);
+  endfunction
+
   task automatic check_counters(input string what);
-    expect_reg(A_DROP_COUNT, ref_drop_count, 32'hFFFF, {what, ": DROP_COUNT"});
-    expect_reg(A_SKIP_COUNT, ref_skip_count, 32'hFFFF, {what, ": SKIP_COUNT"});
-    expect_reg(A_REGEN_COUNT, ref_regen_count, 32'hFFFF, {what, ": REGEN_COUNT"});
+    expect_reg(A_DROP_COUNT, count16(ref_drop_count), 32'hFFFF_FFFF, {what, ": DROP_COUNT"});
+    expect_reg(A_SKIP_COUNT, count16(ref_skip_count), 32'hFFFF_FFFF, {what, ": SKIP_COUNT"});
+    expect_reg(A_REGEN_COUNT, count16(ref_regen_count), 32'hFFFF_FFFF, {what, ": REGEN_COUNT"});
   endtask
 
   task automatic check_regeneration_result(input string what);
@@ -1586,6 +1670,8 @@ module myna_gbf_tb;
       entry.data = a;
       entry.x2m_edge = cycle + 1;
       entry.check = 1;
+      entry.cand = 0;
+      entry.cand_on = 0;
       case_expect.push_back(entry);
     end
     $fclose(fd);
@@ -1886,8 +1972,8 @@ module myna_gbf_tb;
       case (kind)
         K_RW: expected = regs[a >> 2];
         K_RO: expected = reg_reset(12'(a));
-        K_COUNT: expected = (a == A_DROP_COUNT) ? ref_drop_count :
-                            (a == A_SKIP_COUNT) ? ref_skip_count : ref_regen_count;
+        K_COUNT: expected = count16((a == A_DROP_COUNT) ? ref_drop_count :
+                                    (a == A_SKIP_COUNT) ? ref_skip_count : ref_regen_count);
         K_STATUS: expected = status_expected();
         K_LIVE: expected = (a == A_SHAPE_RDATA0) ? ref_shape_rdata0 :
                            (a == A_SHAPE_RDATA1) ? ref_shape_rdata1 :
@@ -2872,6 +2958,595 @@ module myna_gbf_tb;
     drain_outputs();
   endtask
 
+  // Called at a falling edge, returns at the falling edge of cycle at_edge.
+  task automatic wait_edge(input longint at_edge);
+    cycles(int'(at_edge - edge_count));
+  endtask
+
+  // REGENERATION AGAINST A SHAPE_CMD ACCESS
+  // Reports start only on clk_div4 cycles and transfers on clk_div2
+  // cycles, so a step of one clk_div2 cycle between the two reaches every
+  // alignment that the ports allow.
+  localparam int RACE_FIRST = -12;
+  localparam int RACE_LAST = 8;
+
+  int race_outcome[0:1];
+  int race_waited;
+
+  task automatic test_shape_race();
+    startup();
+    ref_outputs = 1;
+    load_shapes();
+
+    // Level 0 weights of 64 to 127 show a change of any shape word in its
+    // taps, and no tap saturates.
+    for (int j = 0; j < 8; j++) begin
+      int weight;
+      weight = random_range(64, 127);
+      if (random32() % 2 == 1)
+        weight = -weight;
+      wr(A_WEIGHT + 12'(4 * j), 32'(weight) & 32'hFFF);
+    end
+    wr(A_OUT_SHIFT, 24);
+    bring_up(4'b0001, 1 << 15);
+    traffic_on = 1;
+    slot_boundary(1);
+    cycles(40);
+    set_dl(0);
+    cycles(40);
+
+    for (int write = 1; write >= 0; write--) begin
+      string kind;
+      kind = "SHAPE_CMD read";
+      if (write)
+        kind = "SHAPE_CMD write";
+      race_outcome[0] = 0;
+      race_outcome[1] = 0;
+      race_waited = 0;
+      for (int step = RACE_FIRST; step <= RACE_LAST; step++)
+        shape_race_step(write, step);
+      if (write) begin
+        $display("%s: regeneration used the old word %0d times, the new word %0d times", kind,
+                 race_outcome[0], race_outcome[1]);
+        if (race_outcome[0] == 0 || race_outcome[1] == 0)
+          fail($sformatf("%s: the sweep did not reach both outcomes", kind));
+      end
+      $display("%s: response after the regeneration %0d times, before it %0d times", kind,
+               race_waited, RACE_LAST - RACE_FIRST + 1 - race_waited);
+      if (race_waited == 0 || race_waited == RACE_LAST - RACE_FIRST + 1)
+        fail($sformatf("bench: %s: the sweep did not cover both orders", kind));
+    end
+    drain_outputs();
+    check_counters("end of the SHAPE_CMD sweep");
+  endtask
+
+  // The report that ends the symbol starts `step` clk_div2 cycles after
+  // the command is offered, or before it when negative.
+  task automatic shape_race_step(input bit write, input int step);
+    string what;
+    logic [7:0] addr;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [31:0] data_low;
+    logic [31:0] data_high;
+    longint base;
+    longint report_start;
+    longint axi_start;
+    longint accept_edge;
+    longint response_edge;
+    longint report_edge;
+    int bank;
+    int outcome;
+    string kind;
+    string result;
+
+    kind = "SHAPE_CMD read";
+    if (write)
+      kind = "SHAPE_CMD write";
+    what = $sformatf("%s, step %0d", kind, step);
+    addr = 8'(8 * random_range(0, 7) + random_range(0, GROUPS - 1));
+    old_word = shape_mem[addr];
+    new_word = old_word ^ 64'h8000_8000_8000_8000;
+    wr(A_SHAPE_ADDR, addr);
+    if (write) begin
+      wr(A_SHAPE_WDATA0, new_word[31:0]);
+      wr(A_SHAPE_WDATA1, new_word[63:32]);
+    end
+
+    // the race
+    to_phase(0);
+    base = edge_count + 8;
+    if (step < 0) begin
+      report_start = base;
+      axi_start = base - 2 * step;
+    end else begin
+      axi_start = base + 2 * (step % 2);
+      report_start = base + 2 * (step + step % 2);
+    end
+    fork
+      begin
+        wait_edge(axi_start);
+        wr(A_SHAPE_CMD, write ? 32'h1 : 32'h2);
+        accept_edge = srv_w_accept;
+        response_edge = srv_b_edge;
+        if (!write) begin
+          rd(A_SHAPE_RDATA0, data_low);
+          rd(A_SHAPE_RDATA1, data_high);
+          if ({data_high, data_low} !== old_word)
+            fail($sformatf("%s: read returned %h, stored word %h", what, {data_high, data_low},
+                           old_word));
+        end
+      end
+      begin
+        wait_edge(report_start);
+        report(24'h00_0100, regs[A_LAST_PRB >> 2][8:0]);
+      end
+    join
+    if (!last_report_triggered) begin
+      fail($sformatf("bench: %s: the report did not trigger", what));
+      return;
+    end
+    report_edge = ref_trigger_edge;
+    if (response_edge - accept_edge > 100)
+      race_waited++;
+
+    // the regeneration completes once
+    poll_reg(A_STATUS, (32'h1 << S_RUNNING) | (32'h1 << S_COMPLETE), 32'h1 << S_COMPLETE,
+             2 * (MAX_REGEN_DIV2 + 200), {what, ": regeneration complete"});
+    if ((srv_r_edge - report_edge) / 2 > MAX_REGEN_DIV2)
+      fail($sformatf("%s: regeneration took %0d clk_div2 cycles", what, (srv_r_edge - report_edge) / 2));
+    ref_regen_count++;
+    ref_regen_busy = 0;
+    check_regeneration_result(what);
+    check_counters(what);
+
+    // the shape memory holds the written word, or still the read one
+    wr(A_SHAPE_CMD, 32'h2);
+    expect_reg(A_SHAPE_RDATA0, write ? new_word[31:0] : old_word[31:0], 32'hFFFF_FFFF,
+               {what, ": word read back"});
+    expect_reg(A_SHAPE_RDATA1, write ? new_word[63:32] : old_word[63:32], 32'hFFFF_FFFF,
+               {what, ": word read back"});
+
+    // Outputs after the swap come from coefficients of the old or of the
+    // new word, all of them from the same one.
+    bank = !ref_active;
+    if (write) begin
+      shape_mem[addr] = old_word;
+      reference_coefficients(bank);
+      cand_coef[0] = coef[bank];
+      shape_mem[addr] = new_word;
+      reference_coefficients(bank);
+      cand_coef[1] = coef[bank];
+      cand_sets = 2;
+      cand_defer = 0;
+      cand_match = 3'b011;
+      cand_mixed = 0;
+      cand_outputs = 0;
+      cand_arm = 1;
+    end
+    slot_boundary(1);
+    cycles(20);
+    check_bank({what, ": swap"});
+    cycles(150);
+    outcome = -1;
+    if (write) begin
+      if (cand_match == 3'b001 || cand_match == 3'b010)
+        outcome = (cand_match == 3'b010);
+      else
+        fail($sformatf("%s: %0d outputs after the swap do not tell the old word from the new",
+                       what, cand_outputs));
+      if (outcome == 0 && report_edge > response_edge)
+        fail($sformatf("%s: report captured at edge %0d, after the response at edge %0d, and the regeneration used the old word",
+                       what, report_edge, response_edge));
+      if (outcome >= 0) begin
+        coef[bank] = cand_coef[outcome];
+        race_outcome[outcome]++;
+      end
+      cand_active = 0;
+    end
+    result = write ? "undecided" : "read";
+    if (outcome == 0)
+      result = "old word";
+    if (outcome == 1)
+      result = "new word";
+    $display("%s: report at edge %0d, command taken at %0d, response at %0d, %s", what,
+             report_edge, accept_edge, response_edge, result);
+
+    // next period end
+    set_dl(0);
+    cycles(60);
+  endtask
+
+  // STATUS AFTER A LONE CLK_DIV2 RESET
+  task automatic test_status_div2();
+    bit [63:0] bad_taps;
+    startup();
+    ref_outputs = 1;
+    load_shapes();
+
+    // bank 1 active, with a tap of bad parity in every slice
+    bad_taps = 0;
+    for (int s = 0; s < SLICES; s++)
+      bad_taps[8 * s + random_range(0, 7)] = 1;
+    load_shadow_with(4'b0001, 1 << 15, bad_taps);
+    slot_boundary(1);
+    cycles(20);
+    check_bank("bank 1 made active");
+
+    status_div2_case(0);
+    status_div2_case(1);
+    status_div2_case(2);
+
+    // the bank that the last regeneration completed is swapped in whole
+    slot_boundary(1);
+    cycles(20);
+    check_bank("swap after the clk_div2 resets");
+    traffic_on = 1;
+    cycles(300);
+    drain_outputs();
+  endtask
+
+  // Kind 0: no regeneration running. Kind 1: a regeneration whose writes
+  // have begun. Kind 2: the averager clearing after a clk_div4 reset.
+  task automatic status_div2_case(input int kind);
+    string what;
+    logic [31:0] expected;
+    logic [31:0] mask;
+
+    what = kind == 0 ? "clk_div2 reset, no regeneration" :
+           kind == 1 ? "clk_div2 reset, regeneration writing" :
+                       "clk_div2 reset, averager clearing";
+
+    // configuration that a reset took back; swaps stay off
+    wr(A_CTRL, 32'h1);
+    load_levels();
+
+    // parity errors from traffic on the active bank
+    traffic_on = 1;
+    slot_boundary(1);
+    cycles(40);
+    set_dl(0);
+    cycles(40);
+    drain_outputs();
+
+    // overrun and phase error
+    req_sample_data = random32();
+    req_sample = 1;
+    cycles(5);
+    req_sample_data = random32();
+    req_sample = 1;
+    cycles(60);
+    pulse_div_sync(1);
+    cycles(10);
+    if (kind == 1)
+      expect_reg(A_STATUS, 32'h1 << S_COMPLETE, (32'h1 << S_COMPLETE) | (32'h1 << S_RUNNING),
+                 {what, ": shadow complete before the regeneration"});
+
+    // level and peaks
+    symbol_reports(1 << 20);
+    if (!last_report_triggered)
+      fail($sformatf("bench: %s: no trigger", what));
+    if (kind == 1) begin
+      // A write has been taken once the bank reads incomplete.
+      poll_reg(A_STATUS, (32'h1 << S_RUNNING) | (32'h1 << S_COMPLETE), 32'h1 << S_RUNNING, 400,
+               {what, ": first regenerator write"});
+    end else begin
+      finish_regeneration(what);
+    end
+    if (ref_level == 0 || ref_snap[0] == 0 || ref_snap[1] == 0)
+      fail($sformatf("bench: %s: level %0d, peaks %h %h", what, ref_level, ref_snap[0], ref_snap[1]));
+    if (kind == 2) begin
+      pulse_resets(3'b100, 0, 0, DIV4_MIN);
+      wait_resets_done();
+    end
+
+    // before the reset
+    expected = status_expected();
+    expected[S_COMPLETE] = kind != 1;
+    expected[S_RUNNING] = kind == 1;
+    expected[5:4] = ref_level;
+    expected[S_CLEARING] = kind == 2;
+    mask = 32'h00FF_037F;
+    if (ref_parity == 0 || !ref_overrun || !ref_phase_error || !ref_active || !ref_coef_valid)
+      fail($sformatf("bench: %s: STATUS expected %h before the reset", what, expected));
+    expect_reg(A_STATUS, expected, mask, {what, ": STATUS before the reset"});
+    if (kind != 2) begin
+      expect_reg(A_PEAK_LOWER, ref_snap[0], 32'hFFFF_FFFF, {what, ": PEAK_LOWER before the reset"});
+      expect_reg(A_PEAK_UPPER, ref_snap[1], 32'hFFFF_FFFF, {what, ": PEAK_UPPER before the reset"});
+    end
+
+    // the reset, and STATUS right after it
+    pulse_resets(3'b010, 0, DIV2_MIN, 0, 1);
+    wait_resets_done();
+    while (!first_done_axi)
+      @(negedge clk_core);
+    expected = 0;
+    expected[S_ACTIVE] = 1;
+    expected[S_COEF_VALID] = 1;
+    expected[S_COMPLETE] = kind != 1;
+    expected[S_CLEARING] = kind == 2;
+    expect_reg(A_STATUS, expected, 32'hFFFF_FFFF, {what, ": STATUS after the reset"});
+    expect_reg(A_PEAK_LOWER, 0, 32'hFFFF_FFFF, {what, ": PEAK_LOWER after the reset"});
+    expect_reg(A_PEAK_UPPER, 0, 32'hFFFF_FFFF, {what, ": PEAK_UPPER after the reset"});
+    check_all_registers({what, ": registers"}, 0);
+    if (kind == 2)
+      wait_clear_done(what);
+    check_counters(what);
+  endtask
+
+  // AVERAGER CONFIGURATION AT A SLOT BOUNDARY
+  // alpha is set to 4 at one slot_start and to 0 at the next, which is
+  // captured in each divider phase in turn. With alpha 0 every average is
+  // its last report, so the peaks show the alpha that was used whatever
+  // the averager did before.
+  task automatic test_config_copy();
+    int missed;
+    startup();
+    ref_outputs = 1;
+    load_levels();
+    wr(A_CTRL, 32'h1);
+    missed = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        string what;
+        int errors_before;
+        what = $sformatf("alpha 0, slot_start captured at phase %0d", p);
+        wr(A_AVG_CFG, 32'h0000_0804);
+        to_phase(0);
+        slot(0, 0);
+        cycles(40);
+        wr(A_AVG_CFG, 32'h0000_0800);
+        cycles(40);
+        to_phase((p + 3) % 4);
+        slot(1, 0);
+        cycles(40);
+        set_dl(0);
+        cycles(40);
+        errors_before = errors;
+        symbol_reports(1 << 20);
+        finish_regeneration(what);
+        if (errors != errors_before)
+          missed++;
+        $display("%s: %s", what, errors == errors_before ? "taken" : "not taken");
+      end
+    end
+    $display("averager configuration not taken at %0d of 8 slot boundaries", missed);
+  endtask
+
+  // SLOT_START AGAINST A DIRECT_WR AND ITS COMMIT
+  // The active bank holds set 0 and the shadow the complete set 1. A data
+  // write makes set 2 of set 1, and a commit follows.
+  int direct_outcome[0:2];
+
+  task automatic test_slot_direct();
+    longint after_commit;
+    bit ok;
+    startup();
+    ref_outputs = 1;
+    bring_up(4'b0001, 1 << 15);
+
+    // a full history, so that every tap reaches the outputs
+    traffic_on = 1;
+    cycles(800);
+    direct_outcome = '{0, 0, 0};
+    for (int step = -6; step < 200; step++) begin
+      slot_direct_step(step, after_commit, ok);
+      if (!ok || after_commit > 8)
+        break;
+      if (step == 199)
+        fail("bench: the sweep never passed the commit's response");
+    end
+    $display("slot_start against DIRECT_WR: %0d swaps without the write, %0d skips, %0d swaps with it",
+             direct_outcome[1], direct_outcome[0], direct_outcome[2]);
+    if (direct_outcome[0] == 0 || direct_outcome[1] == 0 || direct_outcome[2] == 0)
+      fail("slot_start against DIRECT_WR: the sweep did not reach every outcome");
+    drain_outputs();
+    check_counters("end of the DIRECT_WR sweep");
+  endtask
+
+  // The slot_start is captured `step` core cycles after the edge that
+  // begins the cycle in which the data write is offered.
+  task automatic slot_direct_step(input int step, output longint after_commit, output bit ok);
+    string what;
+    int bank;
+    int tap;
+    int value;
+    longint offer;
+    longint data_accept;
+    longint data_response;
+    longint commit_accept;
+    longint commit_response;
+    longint slot_edge;
+    logic [31:0] status;
+    logic [31:0] skips;
+    bit swapped;
+    bit skipped;
+    int outcome;
+    string result;
+    logic [2:0] allowed;
+
+    what = $sformatf("slot_start at step %0d of a DIRECT_WR", step);
+    ok = 0;
+    after_commit = 0;
+    bank = ref_active;
+    tap = random_range(0, TAPS - 1);
+    value = coef[!bank][0][tap];
+    value = value >= 0 ? value - (1 << 17) : value + (1 << 17);
+    cand_coef[0] = coef[bank];
+    cand_coef[1] = coef[!bank];
+    cand_coef[2] = coef[!bank];
+    cand_coef[2][0][tap] = value;
+    cand_sets = 3;
+    cand_defer = 1;
+    cand_match = 3'b111;
+    cand_mixed = 0;
+    cand_outputs = 0;
+
+    to_phase(0);
+    offer = edge_count + 16;
+    fork
+      begin
+        wait_edge(offer);
+        wr(A_DIRECT_WR, {4'b0000, 2'd0, 6'(tap), 20'(value)});
+        data_accept = srv_w_accept;
+        data_response = srv_b_edge;
+        wr(A_DIRECT_WR, 32'h8000_0000);
+        commit_accept = srv_w_accept;
+        commit_response = srv_b_edge;
+      end
+      begin
+        wait_edge(offer + step - 1);
+        cand_arm = 1;
+        slot(0, 0);
+      end
+    join
+    slot_edge = cand_slot_edge;
+    after_commit = slot_edge - commit_response;
+
+    // STATUS.active_bank and SKIP_COUNT tell a swap from a skip
+    rd(A_STATUS, status);
+    rd(A_SKIP_COUNT, skips);
+    swapped = status[S_ACTIVE] !== 1'(bank);
+    skipped = skips === count16(ref_skip_count + 1);
+    if (swapped == skipped || (!skipped && skips !== count16(ref_skip_count)))
+      fail($sformatf("%s: STATUS %h and SKIP_COUNT %0d disagree (%0d skips before)", what, status,
+                     skips, ref_skip_count));
+
+    // the outputs tell which set was swapped in
+    cycles(100);
+    allowed = swapped ? 3'b110 : 3'b001;
+    case (cand_match & allowed)
+      3'b001: outcome = 0;
+      3'b010: outcome = 1;
+      3'b100: outcome = 2;
+      default: outcome = -1;
+    endcase
+    result = "no single set";
+    case (outcome)
+      0: result = "skipped";
+      1: result = "swapped without the write";
+      2: result = "swapped with the write";
+      default: ;
+    endcase
+    $display("%s: slot_start at edge %0d, data write taken at %0d, response %0d, commit taken at %0d, response %0d: %s",
+             what, slot_edge, data_accept, data_response, commit_accept, commit_response, result);
+    if (outcome < 0) begin
+      fail($sformatf("%s: %s, and %0d outputs agree with sets %b", what,
+                     swapped ? "swapped" : "skipped", cand_outputs, cand_match));
+      return;
+    end
+    if (slot_edge < data_accept && outcome != 1)
+      fail($sformatf("%s: captured before the data write was taken, so the shadow bank must be swapped in without it",
+                     what));
+    if (slot_edge > data_response && outcome == 1)
+      fail($sformatf("%s: captured after the data write's response, yet swapped in the bank without it", what));
+    if (slot_edge > data_response && slot_edge <= commit_accept && outcome != 0)
+      fail($sformatf("%s: captured between the data write's response and the commit, so the swap must be skipped",
+                     what));
+    if (slot_edge <= commit_accept && outcome == 2)
+      fail($sformatf("%s: swapped in the written bank before the commit was taken", what));
+    direct_outcome[outcome]++;
+
+    // book the outcome
+    case (outcome)
+      0: ref_skip_count++;
+      1: begin
+        ref_active = !bank;
+        coef[!bank][0][tap] = cand_coef[1][0][tap];
+        coef[bank][0][tap] = value;
+      end
+      default: ref_active = !bank;
+    endcase
+    cand_active = 0;
+    cycles(60);
+    check_bank({what, ": bank after the outputs"});
+    check_counters(what);
+
+    // the shadow bank holds what the outcome left in it
+    if (outcome == 2) begin
+      expect_reg(A_STATUS, 0, 32'h1 << S_COMPLETE, {what, ": shadow incomplete after the swap"});
+      wr(A_DIRECT_WR, 32'h8000_0000);
+    end
+    poll_reg(A_STATUS, 32'h1 << S_COMPLETE, 32'h1 << S_COMPLETE, 400, {what, ": shadow complete"});
+    slot_boundary(0);
+    cycles(20);
+    check_bank({what, ": swap to the shadow bank"});
+    cycles(150);
+    wr(A_DIRECT_WR, 32'h8000_0000);
+    poll_reg(A_STATUS, 32'h1 << S_COMPLETE, 32'h1 << S_COMPLETE, 400, {what, ": commit of the old bank"});
+    ok = 1;
+  endtask
+
+  // COUNTER SATURATION
+  // Reports in every clk_div4 cycle drop every second one, and slot_starts
+  // with swaps off skip every swap.
+  task automatic test_saturate();
+    startup();
+    ref_outputs = 1;
+    wr(A_CTRL, 32'h1);
+    req_swap = 0;
+    flood_reports = 1;
+    flood_slots = 1;
+    while (ref_drop_count < 65536 + 64 || ref_skip_count < 65536 + 64)
+      cycles(1000);
+    check_counters("DROP_COUNT and SKIP_COUNT past 65,535");
+    cycles(4000);
+    check_counters("DROP_COUNT and SKIP_COUNT after more events");
+    flood_reports = 0;
+    flood_slots = 0;
+    cycles(40);
+    wr(A_DROP_COUNT, 32'h0);
+    wr(A_SKIP_COUNT, 32'hFFFF_FFFF);
+    check_counters("DROP_COUNT and SKIP_COUNT written");
+    report(24'h00_0100, 9'd130, 0, 0);
+    report(24'h00_0100, 9'd131);
+    slot(0, 0);
+    cycles(20);
+    check_counters("one event after the clear");
+    $display("DROP_COUNT and SKIP_COUNT saturated and cleared, %0d core cycles", edge_count);
+  endtask
+
+  // Every regeneration is given its full length, so that none restarts.
+  task automatic test_saturate_regen();
+    logic [31:0] cycles_reg;
+    int spacing;
+    startup();
+    ref_outputs = 1;
+    wr(A_CTRL, 32'h1);
+    regen_once();
+    finish_regeneration("first regeneration");
+    rd(A_REGEN_CYCLES, cycles_reg);
+    spacing = 2 * int'(cycles_reg[15:0]) + 64;
+    while (ref_regen_count < 65536 + 4) begin
+      regen_once();
+      ref_regen_count++;
+      ref_regen_busy = 0;
+      cycles(spacing);
+      if (ref_regen_count % 8192 == 0) begin
+        check_counters($sformatf("after %0d regenerations", ref_regen_count));
+        $display("%0d regenerations, %0d core cycles", ref_regen_count, edge_count);
+      end
+    end
+    check_counters("REGEN_COUNT past 65,535");
+    regen_once();
+    ref_regen_count++;
+    ref_regen_busy = 0;
+    cycles(spacing);
+    check_counters("REGEN_COUNT after one more");
+    wr(A_REGEN_COUNT, 32'h0);
+    check_counters("REGEN_COUNT written");
+  endtask
+
+  task automatic regen_once();
+    slot(1, 0);
+    cycles(16);
+    slot(0, 0);
+    cycles(4);
+    report(24'h00_0100, regs[A_LAST_PRB >> 2][8:0]);
+    if (!last_report_triggered)
+      fail("bench: regeneration not triggered");
+  endtask
+
   // CASES
   task automatic test_cases();
     string names[$];
@@ -2894,8 +3569,9 @@ module myna_gbf_tb;
 
   // One process for each test keeps the simulator's generated code in
   // pieces of a size that compiles quickly.
-  string  test_list[8] = '{"case", "smoke", "regs", "regen", "reset_core", "reset_div2",
-                           "reset_div4", "reset_together"};
+  string  test_list[14] = '{"case", "smoke", "regs", "regen", "reset_core", "reset_div2",
+                            "reset_div4", "reset_together", "shape_race", "status_div2",
+                            "slot_direct", "saturate", "saturate_regen", "config_copy"};
   int     test_id = -1;
   bit     test_done = 0;
 
@@ -2944,6 +3620,42 @@ module myna_gbf_tb;
   initial begin
     wait (test_id == 7);
     test_reset_together();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 8);
+    test_shape_race();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 9);
+    test_status_div2();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 10);
+    test_slot_direct();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 11);
+    test_saturate();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 12);
+    test_saturate_regen();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_id == 13);
+    test_config_copy();
     test_done = 1;
   end
 
