@@ -240,6 +240,8 @@ foreach bterm [$block getBTerms] {
 
 # ROUTING LAYERS
 # M8 and M9 carry only the supplies, and no signal has a wire above M7.
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -249,6 +251,26 @@ foreach net [$block getNets] {
             if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} {
                 fail "signal net [$net getName] has a special wire on [[$box getTechLayer] getName]"
             }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $top_level} {
+            fail "signal net [$net getName] has a wire on [$layer getName]"
+            break
         }
     }
 }

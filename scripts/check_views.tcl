@@ -3,6 +3,12 @@ set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build
 set corners [expr {[info exists ::env(VIEW_CORNERS)] ? $::env(VIEW_CORNERS) : {ss ff tt}}]
 set clock_port clk_core
 
+# Ports that every model must time. The two low address bits are unused,
+# since every register is a 32-bit word, and every response is OKAY.
+set timed_ports {smp_in_* smp_out_* slot_* leak_* div_sync s_axi_*}
+set untimed_ports {{s_axi_araddr\[[01]\]} {s_axi_awaddr\[[01]\]} s_axi_bresp* s_axi_rresp*}
+set port_arcs {INPUT {setup_rising hold_rising} OUTPUT {rising_edge}}
+
 set failures 0
 proc fail {message} {
     incr ::failures
@@ -41,6 +47,15 @@ proc liberty_arcs {file} {
     }
     close $in
     return $arcs
+}
+
+proc matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Worst arc of one timing type: {value pin}
@@ -163,6 +178,20 @@ foreach corner $corners {
 
     set arcs [liberty_arcs $file]
     dict set models $corner $arcs
+    set missing {}
+    dict for {name direction} $ports {
+        if {![matches $name $timed_ports] || [matches $name $untimed_ports]} {
+            continue
+        }
+        foreach type [dict get $port_arcs $direction] {
+            if {![dict exists $arcs [list $name $type]]} {
+                dict lappend missing $type $name
+            }
+        }
+    }
+    dict for {type names} $missing {
+        fail "$library has no $type arc on [llength $names] ports, such as [lindex $names 0]"
+    }
     set setup [worst_arc $arcs setup_rising]
     set output [worst_arc $arcs rising_edge]
     set period [worst_arc $arcs minimum_period]

@@ -137,7 +137,7 @@ def trace(design, index):
     while True:
         loads = design.scan_loads(net)
         if len(loads) != 1:
-            where = flops[-1] if flops else f"scan_in[{index}]"
+            where = flops[-1][0] if flops else f"scan_in[{index}]"
             names = ", ".join(str(load[1]) for load in loads) or "nothing"
             raise ChainError(f"chain {index}: {where} reaches {len(loads)} scan inputs ({names})")
         kind, target, path_inversions = loads[0]
@@ -149,7 +149,7 @@ def trace(design, index):
         if target in visited:
             raise ChainError(f"chain {index} loops at {target}")
         visited.add(target)
-        flops.append(target)
+        flops.append((target, inversions % 2))
         inversions += 1
         net = design.output_net(target, "QN")
 
@@ -179,7 +179,7 @@ def main():
     # Every scan flop must sit on exactly one chain.
     scan_flops = {inst for inst, master in masters.items() if master.startswith("SDF")}
     scan_flops |= {inst[len(args.mux_prefix):] for inst in masters if inst.startswith(args.mux_prefix)}
-    stitched = [flop for flops, _ in chains for flop in flops]
+    stitched = [flop for flops, _ in chains for flop, _ in flops]
     if len(stitched) != len(set(stitched)):
         sys.exit("scan chains: a flop is on two chains")
     missing = scan_flops - set(stitched)
@@ -193,10 +193,18 @@ def main():
         handle.write(f"localparam int SCAN_LENGTH [{len(chains)}] = '{{{lengths}}};\n")
         handle.write(f"localparam bit SCAN_INVERTING [{len(chains)}] = '{{{inverting}}};\n")
 
+        # Flop checks in chain order, each with the parity of the
+        # inversions from scan_in to its scan input
+        handle.write("task automatic check_cells(int cycle);\n")
+        for index, (flops, _) in enumerate(chains):
+            for position, (flop, parity) in enumerate(flops):
+                handle.write(f"  check_cell({index}, {position}, 1'b{parity}, \"{flop}\", dut.\\{flop} .QN, cycle);\n")
+        handle.write("endtask\n")
+
     if args.list:
         with open(args.list, "w") as handle:
             for index, (flops, _) in enumerate(chains):
-                for position, flop in enumerate(flops):
+                for position, (flop, _) in enumerate(flops):
                     handle.write(f"{index} {position} {flop}\n")
 
     for index, (flops, invert) in enumerate(chains):

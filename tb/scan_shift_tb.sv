@@ -3,7 +3,7 @@
 // Scan shift flush of the netlist through every chain.
 module scan_shift_tb;
 
-  // Lengths and inversions as traced from the layout
+  // Chain lengths, inversions and flop order as traced from the layout
   `include "scan_chains.svh"
 
   localparam real SCAN_PERIOD = 10.0;   // scan_clk, 100 MHz
@@ -115,6 +115,7 @@ module scan_shift_tb;
   int errors = 0;
   int chain_errors [SCAN_CHAINS];
   int chain_checked [SCAN_CHAINS];
+  int cell_errors [SCAN_CHAINS];
 
   task automatic fail(string message);
     errors++;
@@ -123,10 +124,27 @@ module scan_shift_tb;
     end
   endtask
 
+  // Every flop is compared with the bit that its place on the chain should
+  // hold, because a chain stitched in another order than the table still
+  // gives the right bits at scan_out.
+  task automatic check_cell(int chain, int position, bit parity, string name, logic qn, int cycle);
+    logic want;
+
+    if (cycle > position) begin
+      want = ~(sent[chain][cycle - 1 - position] ^ parity);
+      if (qn !== want) begin
+        cell_errors[chain]++;
+        fail($sformatf("chain %0d, shift %0d: flop %0d (%s) has QN %b, expected %b", chain, cycle, position, name, qn,
+                       want));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     for (int i = 0; i < SCAN_CHAINS; i++) begin
-      $display("chain %0d: %0d flops, %s, %0d bits checked, %0d errors", i, SCAN_LENGTH[i],
-               SCAN_INVERTING[i] ? "inverting" : "non-inverting", chain_checked[i], chain_errors[i]);
+      $display("chain %0d: %0d flops, %s, %0d bits checked, %0d errors, %0d flop errors", i, SCAN_LENGTH[i],
+               SCAN_INVERTING[i] ? "inverting" : "non-inverting", chain_checked[i], chain_errors[i],
+               cell_errors[i]);
     end
     if (errors != 0) begin
       $error("%0d scan errors", errors);
@@ -160,6 +178,7 @@ module scan_shift_tb;
       lfsr[i] = 16'hACE1 ^ (16'h1F35 * (i + 1));
       chain_errors[i] = 0;
       chain_checked[i] = 0;
+      cell_errors[i] = 0;
     end
     $display("flushing %0d scan_clk cycles, longest chain %0d flops", SHIFTS, LONGEST);
 
@@ -204,6 +223,7 @@ module scan_shift_tb;
           end
         end
       end
+      check_cells(cycle);
       #0.1;
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2);
