@@ -4,9 +4,7 @@ module myna_coef_bank #(
 ) (
   input  wire              clk,
   input  wire              arst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [1:0]        phase,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // SLOT TIMING PORT
   input  wire              slot_start,
@@ -124,11 +122,22 @@ module myna_coef_bank #(
     end
   end
 
+  // The averager samples the toggle on clk_div4. A zero-delay simulation
+  // gives clk_div4 registers the new value of a core register that changes
+  // at a common edge, where the silicon gives the old one, so the toggle
+  // changes only at core edges that are not clk_div4 edges. A boundary
+  // captured in the last core cycle of a clk_div4 cycle waits one cycle.
+  reg slot_waiting;
+
   always @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      slot_toggle <= 1'b0;
-    end else if (slot_start_q) begin
-      slot_toggle <= !slot_toggle;
+      slot_toggle  <= 1'b0;
+      slot_waiting <= 1'b0;
+    end else if (phase == 2'd3) begin
+      slot_waiting <= slot_waiting | slot_start_q;
+    end else begin
+      slot_toggle  <= slot_toggle ^ (slot_start_q | slot_waiting);
+      slot_waiting <= 1'b0;
     end
   end
 
