@@ -22,14 +22,7 @@ PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	CTS_HOOK=tools/cts_hook.tcl CTS_REPORT_HOOK=tools/cts_report.tcl \
 	ROUTE_REPORT_HOOK=tools/route_report.tcl
 
-# A stage is redone only when the content of its inputs changes. Each stage
-# keeps the checksums of its inputs in a file that is rewritten only when
-# they differ, and the stage depends on that file alone.
-define inputs_checksum
-	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+# The stages use inputs_checksum of the synthesis include.
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PNR_SDC) $(LIBS) tools/pnr.mk \
 	flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
@@ -153,6 +146,32 @@ clock-report: $(PNR_DIR)/6_final.odb
 			|| status=1; \
 		cat $$report || { tail -n 20 $(PNR_LOG_DIR)/clock_$${corner}_$${mode}.log; status=1; }; \
 	done; done; exit $$status
+
+# Worst setup paths at SS and hold paths at FF by clock pair and interface,
+# one session for each corner and mode. The sign-off parasitics are read,
+# because the flow's own SPEF puts the worst setup slack 6 ps below the
+# sign-off figure. The target does not rebuild the layout, since those
+# parasitics belong to the layout that the sign-off saw.
+WORST_PATHS_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+WORST_PATHS_SESSIONS := slow_func slow_shift fast_func fast_shift
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(PNR_DIR)/reports
+	@rm -f $(PNR_DIR)/reports/worst_paths.rst
+	@status=0; for session in $(WORST_PATHS_SESSIONS); do \
+		corner=$${session%_*}; mode=$${session#*_}; \
+		libs="$(LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/SS.spef; \
+		if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/FF.spef; fi; \
+		base=$(PNR_DIR)/reports/worst_paths_$$session; rm -f $$base.txt $$base.tsv; \
+		$(PNR_ENV) PNR_LIBS="$$libs" WORST_PATHS_DB=$(PNR_DIR)/6_final.odb WORST_PATHS_SPEF=$$spef \
+			WORST_PATHS_CORNER=$$corner WORST_PATHS_MODE=$$mode WORST_PATHS_FILE=$$base.txt \
+			$(PNR_EXE) -exit scripts/worst_paths.tcl > $$base.log 2>&1 \
+			|| { tail -n 20 $$base.log; status=1; }; \
+	done; \
+	$(PYTHON) scripts/worst_paths_table.py $(PNR_DIR)/reports/worst_paths.rst \
+		$(foreach session,$(WORST_PATHS_SESSIONS),$(PNR_DIR)/reports/worst_paths_$(session).tsv) || status=1; \
+	cat $(PNR_DIR)/reports/worst_paths.rst; exit $$status
 
 vt-mix: $(PNR_DIR)/6_final.odb
 	$(PNR_ENV) VT_MIX_DB=$(PNR_DIR)/6_final.odb $(PNR_EXE) -exit scripts/vt_mix.tcl
