@@ -136,14 +136,19 @@ foreach inst [array names unit_of] {
 }
 
 # OUTLINE
-# The die is the 1.5:1 outline. Its height solves
-# (r H - 2m)(H - 2m) = core area for aspect r and margin m.
+# The frozen 1.5:1 outline. It was found from the first synthesized netlist:
+# the die height solves (r H - 2m)(H - 2m) = core area at the starting
+# utilization, for aspect r and margin m, rounded to whole rows and sites.
+# The outline that this netlist alone would give is printed for comparison.
 set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 set r $aspect_ratio
 set m $core_margin
-set die_height [expr {($m * ($r + 1) + sqrt($m * $m * ($r + 1) ** 2 - $r * (4 * $m * $m - $core_target))) / $r}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {round(($r * $die_height - 2 * $m) / $site_width) * $site_width}]
+set sized_height [expr {($m * ($r + 1) + sqrt($m * $m * ($r + 1) ** 2 - $r * (4 * $m * $m - $core_target))) / $r}]
+puts [format "outline from this netlist: core %.2f x %.2f um" \
+    [expr {round(($r * $sized_height - 2 * $m) / $site_width) * $site_width}] \
+    [expr {round(($sized_height - 2 * $m) / $row_height) * $row_height}]]
+set core_height [expr {$frozen_core_rows * $row_height}]
+set core_width [expr {$frozen_core_sites * $site_width}]
 set die [list 0 0 [expr {$core_width + 2 * $m}] [expr {$core_height + 2 * $m}]]
 set core [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
 initialize_floorplan -die_area $die -core_area $core -site $site

@@ -27,14 +27,17 @@ set tracks_script $kit_dir/openRoad/make_tracks.tcl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 
 # FLOORPLAN
-# The core is sized from the synthesized netlist with every flop at its scan
-# flop's area, so the swap after the floorplan does not raise utilization.
+# The core was sized from the first synthesized netlist with every flop at
+# its scan flop's area, so the swap after the floorplan does not raise
+# utilization. That outline is frozen, so a later netlist keeps it.
 set site asap7sc7p5t
 set start_utilization 0.54
 set aspect_ratio 1.5                ;# width over height, long west to east
 set core_margin 2.16                ;# 8 rows, 40 sites, 45 M4 tracks
 set row_height 0.270
 set site_width 0.054
+set frozen_core_sites 2738          ;# 147.852 um
+set frozen_core_rows 360            ;# 97.200 um
 
 # Units by instance name, first match, for the column widths
 set floorplan_units {
