@@ -64,21 +64,15 @@
     "seconds": 20,
     "plusargs": [
       "+test=case +case=workload",
-      "+test=case +case=all_downlink",
-      "+test=case +case=boundary",
-      "+test=case +case=direct_write",
-      "+test=case +case=regen_weights",
+      "+test=case +case=all_downlink,boundary",
+      "+test=case +case=direct_write,regen_weights",
       "+test=case +case=averager,uplink_first",
-      "+test=regs",
-      "+test=regen",
-      "+test=reset_core",
+      "+test=regs,status_div2,config_copy",
+      "+test=regen,slot_direct",
+      "+test=reset_core,reset_together",
       "+test=reset_div2",
       "+test=reset_div4",
-      "+test=reset_together",
-      "+test=shape_race",
-      "+test=status_div2",
-      "+test=slot_direct",
-      "+test=config_copy"
+      "+test=shape_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,10 +78,13 @@ module myna_gbf_tb;
     end
   end
 
-  // scan_clk toggles only in runs that ask for it, with scan_mode low.
+  // scan_clk toggles only in tests that ask for it, with scan_mode low,
+  // and stops low when the test is over.
   initial begin
-    wait (scan_clk_on);
-    forever #5.0 scan_clk = !scan_clk;
+    forever begin
+      wait (scan_clk_on);
+      #5.0 scan_clk = scan_clk_on && !scan_clk;
+    end
   end
 
   // DUT
@@ -3307,10 +3310,65 @@ module myna_gbf_tb;
         finish_regeneration(what);
         if (errors != errors_before)
           missed++;
-        $display("%s: %s", what, errors == errors_before ? "taken" : "not taken");
+        if (errors == errors_before)
+          $display("%s: taken", what);
+        else
+          $display("%s: not taken", what);
       end
     end
     $display("averager configuration not taken at %0d of 8 slot boundaries", missed);
+
+    // configuration written in mid-slot
+    write_config(0);
+    to_phase(0);
+    slot(0, 0);
+    cycles(40);
+    for (int s = 0; s < 4; s++) begin
+      bit now;
+      string what;
+      int errors_before;
+      now = s % 2;
+      what = $sformatf("configuration %0d written in a slot begun at phase %0d", !now, s);
+      errors_before = errors;
+      to_phase((s + 3) % 4);
+      slot(1, 0);
+      cycles(40);
+      config_reports(6);
+      fork
+        write_config(!now);
+        config_reports(6);
+      join
+      config_reports(6);
+      set_dl(0);
+      cycles(40);
+      config_reports(6);
+      report(24'h00_4000, now ? 9'd272 : 9'd280);
+      report(24'h00_4000, now ? 9'd280 : 9'd272);
+      if (!last_report_triggered)
+        fail("bench: regeneration not triggered");
+      finish_regeneration(what);
+      if (errors == errors_before)
+        $display("%s: old configuration until the next boundary", what);
+      else
+        $display("%s: wrong configuration", what);
+    end
+    check_counters("configuration written in mid-slot");
+  endtask
+
+  // Configuration 0 is the reset one (PRBs 100 to 171, alpha 4, N 8, L 272),
+  // configuration 1 has PRBs 104 to 166, alpha 0, N 16 and L 280.
+  task automatic write_config(input bit second);
+    wr(A_SUBBAND, second ? 32'h00A6_0068 : 32'h00AB_0064);
+    wr(A_AVG_CFG, second ? 32'h0000_1000 : 32'h0000_0804);
+    wr(A_LAST_PRB, second ? 32'd280 : 32'd272);
+  endtask
+
+  // The two configurations place each of these PRBs differently: inside
+  // the subband under one of them, or at another distance from its edge.
+  task automatic config_reports(input int count);
+    logic [8:0] prbs[6] = '{9'd101, 9'd95, 9'd90, 9'd170, 9'd175, 9'd180};
+    for (int i = 0; i < count; i++)
+      report(24'(random_range(1 << 12, 1 << 20)), prbs[i % 6]);
   endtask
 
   // SLOT_START AGAINST A DIRECT_WR AND ITS COMMIT
@@ -3576,99 +3634,138 @@ module myna_gbf_tb;
   bit     test_done = 0;
 
   initial begin
-    wait (test_id == 0);
-    test_cases();
-    test_done = 1;
+    forever begin
+      wait (test_id == 0);
+      test_cases();
+      test_done = 1;
+      wait (test_id != 0);
+    end
   end
 
   initial begin
-    wait (test_id == 1);
-    test_smoke();
-    test_done = 1;
+    forever begin
+      wait (test_id == 1);
+      test_smoke();
+      test_done = 1;
+      wait (test_id != 1);
+    end
   end
 
   initial begin
-    wait (test_id == 2);
-    test_regs();
-    test_done = 1;
+    forever begin
+      wait (test_id == 2);
+      test_regs();
+      test_done = 1;
+      wait (test_id != 2);
+    end
   end
 
   initial begin
-    wait (test_id == 3);
-    test_regen();
-    test_done = 1;
+    forever begin
+      wait (test_id == 3);
+      test_regen();
+      test_done = 1;
+      wait (test_id != 3);
+    end
   end
 
   initial begin
-    wait (test_id == 4);
-    test_reset_core();
-    test_done = 1;
+    forever begin
+      wait (test_id == 4);
+      test_reset_core();
+      test_done = 1;
+      wait (test_id != 4);
+    end
   end
 
   initial begin
-    wait (test_id == 5);
-    test_reset_div2();
-    test_done = 1;
+    forever begin
+      wait (test_id == 5);
+      test_reset_div2();
+      test_done = 1;
+      wait (test_id != 5);
+    end
   end
 
   initial begin
-    wait (test_id == 6);
-    test_reset_div4();
-    test_done = 1;
+    forever begin
+      wait (test_id == 6);
+      test_reset_div4();
+      test_done = 1;
+      wait (test_id != 6);
+    end
   end
 
   initial begin
-    wait (test_id == 7);
-    test_reset_together();
-    test_done = 1;
+    forever begin
+      wait (test_id == 7);
+      test_reset_together();
+      test_done = 1;
+      wait (test_id != 7);
+    end
   end
 
   initial begin
-    wait (test_id == 8);
-    test_shape_race();
-    test_done = 1;
+    forever begin
+      wait (test_id == 8);
+      test_shape_race();
+      test_done = 1;
+      wait (test_id != 8);
+    end
   end
 
   initial begin
-    wait (test_id == 9);
-    test_status_div2();
-    test_done = 1;
+    forever begin
+      wait (test_id == 9);
+      test_status_div2();
+      test_done = 1;
+      wait (test_id != 9);
+    end
   end
 
   initial begin
-    wait (test_id == 10);
-    test_slot_direct();
-    test_done = 1;
+    forever begin
+      wait (test_id == 10);
+      test_slot_direct();
+      test_done = 1;
+      wait (test_id != 10);
+    end
   end
 
   initial begin
-    wait (test_id == 11);
-    test_saturate();
-    test_done = 1;
+    forever begin
+      wait (test_id == 11);
+      test_saturate();
+      test_done = 1;
+      wait (test_id != 11);
+    end
   end
 
   initial begin
-    wait (test_id == 12);
-    test_saturate_regen();
-    test_done = 1;
+    forever begin
+      wait (test_id == 12);
+      test_saturate_regen();
+      test_done = 1;
+      wait (test_id != 12);
+    end
   end
 
   initial begin
-    wait (test_id == 13);
-    test_config_copy();
-    test_done = 1;
+    forever begin
+      wait (test_id == 13);
+      test_config_copy();
+      test_done = 1;
+      wait (test_id != 13);
+    end
   end
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("case=%s", case_list));
-    void'($value$plusargs("casedir=%s", case_dir));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("max_errors=%d", max_errors));
+  task automatic reseed();
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (rng == 0)
       rng = 1;
-    reference_core_reset();
+  endtask
+
+  task automatic forget_memories();
     for (int b = 0; b < 2; b++)
       for (int n = 0; n < 4; n++)
         for (int t = 0; t < 64; t++) begin
@@ -3677,17 +3774,93 @@ module myna_gbf_tb;
         end
     for (int a = 0; a < 256; a++)
       shape_known[a] = 0;
+  endtask
+
+  // BETWEEN TESTS
+  // A test of a list starts from the bench state of a new run. Its own
+  // start-up then resets the block, whose memories keep their contents,
+  // so the bench forgets what it knew of them.
+  task automatic bench_defaults();
+    while (srv_issued != srv_done || req_report || report_left > 0)
+      @(negedge clk_core);
+    drain_outputs();
+    traffic_gap_min = 9;
+    traffic_gap_max = 10;
+    traffic_wait = 0;
+    flood_reports = 0;
+    flood_slots = 0;
+    flood_last_slot = -1000;
+    scan_clk_on = 0;
+    ref_outputs = 0;
+    ref_regen_busy = 0;
+    regen_seen_running = 0;
+    regen_seen_cycles = 0;
+    last_report_triggered = 0;
+    cand_sets = 0;
+    cand_active = 0;
+    cand_arm = 0;
+    cand_defer = 0;
+    cand_slot_edge = -1;
+    cand_outputs = 0;
+    cand_mixed = 0;
+    first_done_axi = 1;
+    first_done_report = 1;
+    outputs_seen = 0;
+    outputs_zero = 0;
+    worst_latency = 0;
+    latency_sum = 0;
+    forget_memories();
+    reseed();
+  endtask
+
+  // +test=A,B runs the tests in turn, each after its own start-up.
+  initial begin
+    string names[$];
+    int start;
+    int id;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_list));
+    void'($value$plusargs("casedir=%s", case_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    reseed();
+    reference_core_reset();
+    forget_memories();
     $display("test %s, seed %0d, clk_core period %.4f ns, SLICES %0d", test_name, seed, period_ns,
              SLICES);
     @(negedge clk_core);
-    foreach (test_list[i])
-      if (test_list[i] == test_name)
-        test_id = i;
-    if (test_id < 0) begin
-      fail({"unknown test ", test_name});
-      finish_run();
+
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     end
-    wait (test_done);
+    foreach (names[i]) begin
+      id = -1;
+      foreach (test_list[k])
+        if (test_list[k] == names[i])
+          id = k;
+      if (id < 0) begin
+        fail({"unknown test ", names[i]});
+        finish_run();
+      end
+    end
+
+    foreach (names[i]) begin
+      foreach (test_list[k])
+        if (test_list[k] == names[i])
+          id = k;
+      if (i > 0)
+        bench_defaults();
+      $display("test %s begins at edge %0d", names[i], edge_count);
+      test_id = id;
+      wait (test_done);
+      test_done = 0;
+      test_id = -1;
+      $display("test %s ends at edge %0d with %0d errors", names[i], edge_count, errors + axi.errors);
+    end
     cycles(20);
     finish_run();
   end
