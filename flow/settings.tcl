@@ -146,7 +146,7 @@ set cts_max_skew 30.0
 # GLOBAL AND DETAILED ROUTE
 set extraction_rules $kit_dir/rcx_patterns.rules
 set route_setup_margin 5.0
-set route_hold_margin 3.0
+set route_hold_margin 16.0          ;# about 10 ps once extracted, for the chip's flat timing
 set route_setup_gate -10.0          ;# an ECO can take back about 1% of the core period
 set route_hold_gate 0.0
 
