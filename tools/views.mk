@@ -75,7 +75,8 @@ views-check: views $(PNR_DIR)/6_final.def
 
 # CHIP-SIDE CHECK
 # OpenSTA times a small top around one block model, one corner a session,
-# with the kit's RVT flops. CHIP_SIDE_SDC= runs it without the chip-side lines.
+# with the kit's RVT flops, balanced to the insertion that make clock-report
+# found. CHIP_SIDE_SDC= runs it without the chip-side lines.
 STA_EXE ?= sta
 CHIP_DIR ?= $(BUILD)/chip
 CHIP_THREADS ?= 4
@@ -89,13 +90,14 @@ define chip_corner
 chip-check-$(1): $(VIEWS_DIR)/$(TOP)_$(1).lib $(CHIP_SIDE_VIEW) $(call chip_cell_libs,$(2)) $(CHIP_TOP_FILES)
 	@mkdir -p $(CHIP_DIR)
 	CHIP_CORNER=$(1) CHIP_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib CHIP_CELL_LIBS="$(call chip_cell_libs,$(2))" \
+		CHIP_CLOCK_REPORT=$(PNR_DIR)/reports/clock_$(3)_func.rpt \
 		CHIP_SIDE_SDC="$$(CHIP_SIDE_SDC)" timeout 600 $$(STA_EXE) -threads $$(CHIP_THREADS) -no_init -exit \
 		tests/chip_top/chip_top.tcl > $(CHIP_DIR)/chip_$(1).log 2>&1; \
 		status=$$$$?; sed -n '/^chip-check: corner/,$$$$p' $(CHIP_DIR)/chip_$(1).log | grep -v '^Warning'; \
 		test $$$$status -eq 0 && grep -q '^chip-check: PASS' $(CHIP_DIR)/chip_$(1).log
 endef
 
-$(eval $(call chip_corner,ss,SS))
-$(eval $(call chip_corner,ff,FF))
+$(eval $(call chip_corner,ss,SS,slow))
+$(eval $(call chip_corner,ff,FF,fast))
 
 chip-check: chip-check-ss chip-check-ff
