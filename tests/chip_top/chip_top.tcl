@@ -18,10 +18,44 @@ if {[info exists ::env(CHIP_SIDE_SDC)]} {
 source tests/chip_top/chip_top.sdc
 puts "chip-check: corner $corner, model $::env(CHIP_MODEL), chip-side lines '$chip_side_sdc'"
 
+# BALANCED CHIP TREE
+# The block's port budgets count from the mean arrival of its own register
+# clocks, so the chip balances its tree to the block's insertion. The chip's
+# divided clocks get a source latency that brings their flops to the middle
+# of the block's divided trees, as the clock report of the same layout gives
+# it at this corner. Without it the top's flops are clocked about 130 ps
+# early, and report inputs miss hold with no wire.
+set clock_report $::env(CHIP_CLOCK_REPORT)
+if {![file exists $clock_report]} {
+    puts "chip-check: FAIL, no clock report $clock_report"
+    exit 1
+}
+set handle [open $clock_report]
+set report_text [read $handle]
+close $handle
+foreach {clock tree flop} {rx_div2 clk_div2 u_master_awvalid rx_div4 clk_div4 u_report_valid} {
+    if {![regexp -line "^$tree\\s+\\d+\\s+(\\S+)\\s+(\\S+)" $report_text -> first last]} {
+        puts "chip-check: FAIL, no $tree tree line in $clock_report"
+        exit 1
+    }
+    set middle [expr {($first + $last) / 2.0}]
+    sta::redirect_string_begin
+    report_checks -from [get_pins $flop/CLK] -path_delay max -format full_clock_expanded -digits 2
+    set launch_report [sta::redirect_string_end]
+    if {![regexp -line "^\\s+\\S+\\s+(\\S+) \\^ $flop/CLK " $launch_report -> own]} {
+        puts "chip-check: FAIL, no clock arrival at $flop/CLK"
+        exit 1
+    }
+    set_clock_latency -source [expr {$middle - $own}] [get_clocks $clock]
+    puts [format "chip-check: %s flops at %.1f ps, the middle of the block's %s tree (%.1f to %.1f ps)" \
+        $clock $middle $tree $first $last]
+}
+
 # PORTS UNDER TEST
 # Every block pin of the two ports that a chip flop drives or loads, with its
-# divided period and the block's budget outside it. An output's figure is the
-# least time from its launch to its required time, the divided period less 710 ps.
+# divided period and the block's budget outside it. The chip's share of a
+# setup path is its slack plus its own flop's clock to output (inputs) or
+# setup (outputs), since the wire between the flop and the pin is zero here.
 proc wired_to_flop {pin} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || $net eq "NULL"} {
@@ -39,7 +73,7 @@ foreach pin [get_pins u_gbf0/s_axi_*] {
     if {[get_property $pin direction] eq "input"} {
         lappend ports [list [get_full_name $pin] in $div2_period 710]
     } else {
-        lappend ports [list [get_full_name $pin] out $div2_period [expr {$div2_period - 710}]]
+        lappend ports [list [get_full_name $pin] out $div2_period 710]
     }
 }
 foreach pin [get_pins u_gbf0/leak_*] {
@@ -118,18 +152,18 @@ foreach port $ports {
 
         if {$path_delay eq "max"} {
             set check setup
-            set from_launch [expr {$required - $launch}]
+            set chip_share [expr {$slack + $chip_flop}]
             if {abs($interval - $core_period) < $tolerance} {
                 lappend problems "one core cycle"
             } elseif {abs($interval - $period) >= $tolerance} {
                 lappend problems "interval"
             }
-            if {$from_launch < $budget} {
+            if {$chip_share < $budget} {
                 lappend problems "budget"
             }
         } else {
             set check hold
-            set from_launch [expr {$required - $launch}]
+            set chip_share {}
             if {abs($interval) >= $tolerance} {
                 lappend problems "interval"
             }
@@ -142,18 +176,18 @@ foreach port $ports {
             incr failures
         }
         lappend rows [list [string range $pin 7 end] $check $launch $capture $interval \
-            [format %.2f $from_launch] [expr {$check eq "setup" ? $budget : "-"}] \
+            [expr {$check eq "setup" ? [format %.2f $chip_share] : "-"}] [expr {$check eq "setup" ? $budget : "-"}] \
             $chip_flop $slack [expr {$problems eq {} ? "ok" : [join $problems ","]}]]
     }
 }
 
 # TABLE
 set format "%-16s %-5s %8s %8s %8s %9s %8s %7s %8s  %s"
-puts [format $format port check launch capture interval required need flop slack result]
+puts [format $format port check launch capture interval chip need flop slack result]
 foreach row $rows {
     puts [format $format {*}$row]
 }
-puts "chip-check: required counts from the launch edge; flop is the chip flop's clock to output (inputs) or setup and hold (outputs)"
+puts "chip-check: chip is the chip's share of the path, slack plus flop; flop is the chip flop's clock to output (inputs) or setup and hold (outputs)"
 
 if {$failures > 0} {
     puts "chip-check: FAIL at $corner, $failures of [expr {2 * [llength $ports]}] paths"
