@@ -35,7 +35,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # 3.7% at a coefficient SRAM where the cells around it dropped 1.4%, so
 # each SRAM gets fine M5 straps of its own, joined to the M6 mesh above.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap_m5 width] \
     -spacing [dict get $macro_strap_m5 spacing] -pitch [dict get $macro_strap_m5 pitch] \
     -offset [dict get $macro_strap_m5 offset]

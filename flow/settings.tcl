@@ -73,6 +73,11 @@ set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.7}
 set strap_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
 set strap_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.54}   ;# over each SRAM
+# The core straps stop at the macro grid's halo. At the macros' own halo of
+# four rows that edge lies on a rail, which then got no via to M5 along the
+# coefficient SRAM row and dropped 2.94% on VSS. Half a row less keeps the
+# edge off the rails.
+set macro_grid_halo 0.945
 set cut_pitch_m6_m7 0.078           ;# V6 spacing rule, 45 nm between cuts
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
