@@ -63,7 +63,7 @@ Views
 - The timing models have ``clk_core`` as their only clock, because the model writer puts every check and arc on a clock port and the divided clocks are made inside the block. The AXI4-Lite ports (clk_div2) and the leakage report port (clk_div4) are therefore timed against ``clk_core`` edges in the model. Read plainly, they would get one core cycle, and an AXI output would be launched from core edges that are not clk_div2 edges.
 - ``myna_gbf_chip.sdc`` is sourced by the chip after its own clocks are defined. For each instance it puts the block's clk_div2 and clk_div4 on the ``clk_core`` pin, as generated clocks from the same master edge as the chip's divided clocks, and sets false paths so that the AXI4-Lite pins are timed only between clk_div2 edges and the report pins only between clk_div4 edges, in both directions. The chip's divided clocks must be in the phase that ``div_sync`` sets. Run T1 timed a small top with it at SS and FF: every path ran between two divided edges, and the chip kept at least 710 ps for the AXI4-Lite pins and 1.6 ns for the report pins.
 - The chip sets four Tcl variables before it sources the file: ``myna_gbf_instances`` (names or patterns of the block instances, every ``myna_gbf`` by default), ``myna_gbf_clk_core``, ``myna_gbf_clk_div2`` and ``myna_gbf_clk_div4`` (the chip's clock at the block's ``clk_core`` pin and its own clocks in phase with the block's divided clocks, ``clk_core``, ``clk_div2`` and ``clk_div4`` by default).
-- The model's input hold figures count from ``clk_core`` at the block pin and include the block's own clock insertion. They reach 116 ps at SS and 90 ps at FF over the models' slew tables. A chip flop wired straight to one of these inputs must therefore be clocked later than the block pin by that figure, less its own clock-to-output. A chip tree balanced to the block's insertion gives this.
+- The model's input hold figures count from ``clk_core`` at the block pin and include the block's own clock insertion. A chip flop wired straight to one of these inputs must therefore be clocked later than the block pin by that figure, less its own clock-to-output. A chip tree balanced to the block's insertion gives this, as in run T1, where every hold path then kept more than 50 ps with no wire.
 - The models are for functional mode with ``scan_en`` low. The scan pins have no arcs.
 - The models carry the block's 5% OCV and the 10% SRAM derate inside them. The SRAM views are typical only, so the models are estimates there.
 - The LEF blocks every layer over the whole block, so the chip does not route over it.

@@ -318,6 +318,8 @@ The outline is fixed from the first synthesis mapped to scan flops (run S1 and P
 
 At 54% starting utilization the core needs about 14,350 um2. With the 1.5:1 aspect this is 147.85 x 97.20 um (53.9%), on the row and track grid, and the die adds a 2.16 um margin on each side: 152.17 x 101.52 um.
 
+This outline was frozen with the RTL, as 2,738 sites by 360 rows, and a later netlist keeps it. The one RTL change after the freeze added 11.6 um2 of cells, which puts the starting utilization at 54.02%.
+
 The layout follows the data flow, west to east:
 
 - West, middle: the sample ports and their registers, the two history SRAMs stacked on the west edge (MY), and the sequencer and output stage beside them.

@@ -126,6 +126,46 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,684
      - same as S2
+   * - S4a
+     - 41fea71
+     - whole sign-off run after the RTL change, outline sized from the netlist
+     - sign-off +23.8 ps setup
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 
+     - die_area_um2 15,459: goal FAIL
+   * - S4b
+     - 68e4502
+     - whole sign-off run, frozen outline set
+     - sign-off +32.7 ps setup
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 
+     - record FAIL (figures moved); VSS drop 2.93%
+   * - S4c
+     - 3de256d
+     - make signoff with --record, hold repaired to 16 ps at global route
+     - sign-off +36.4 ps setup
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 5,725
+     - SIGNOFF PASS; chip check FAIL; VSS drop 2.94%
+   * - S5
+     - 053b74b
+     - make signoff with --record, macro grid halo 0.945 um
+     - sign-off +29.7 ps setup
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 5,700
+     - SIGNOFF PASS, 14 of 14 steps; 36,961 cells and 13 SRAMs; drop 2.37%
 
 Records:
 
@@ -139,3 +179,6 @@ Records:
 - S2, the whole sign-off run that passed: ``s2_signoff.rst``
 - S3, the final sign-off run: ``s3_signoff_final.rst``
 - K1, the clock report and Vt check seen to fail: ``k1_checks_seen_to_fail.rst``
+- K2, the floorplan, scan and views checks seen to fail: ``k2_checks_seen_to_fail.rst``
+- T1, the chip-side constraints timed on a small top: ``t1_chip_side_constraints.rst``
+- S4a to S4c and S5, the sign-off runs after the RTL change: ``s4_after_rtl_change.rst``

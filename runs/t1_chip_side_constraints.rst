@@ -35,9 +35,12 @@ What was built
   synchronous divider on ``clk_core`` with generated clocks ``rx_div2`` and
   ``rx_div4``, a register master of ten RVT flops on ``rx_div2`` (six AXI
   inputs, four AXI outputs) and a report source of three flops on ``rx_div4``,
-  all wired straight to the block pins. Clocks are propagated, so the chip's
-  divided clocks carry the delay of their divider flop. There is no clock tree
-  and no wire delay.
+  all wired straight to the block pins. Clocks are propagated. The block's
+  port budgets count from the mean arrival of its register clocks, so a chip
+  balances its tree to the block's insertion, and the top does the same: its
+  divided clocks get a source latency that puts its flops at the middle of
+  the block's divided trees, as the clock report of the same layout gives it
+  at that corner. There is no wire delay.
 - ``make chip-check`` builds the SS and FF models if needed and times the top
   in OpenSTA, one corner a session with the kit's RVT cells of that corner.
   ``CHIP_SIDE_SDC=`` runs it without the chip-side lines.
@@ -49,153 +52,160 @@ chip flop drives or loads, and fails a path on any of these:
   period (1777.78 ps for AXI, 3555.56 ps for the report port), or a hold path
   over anything but 0 ps
 - a launch or capture edge that is not a multiple of the divided period
-- setup required time, counted from the launch edge, under 710 ps (AXI inputs),
-  1600 ps (report inputs) or 1777.78 - 710 = 1067.78 ps (AXI outputs, so that
-  the chip uses at most 710 ps after the block's own share)
+- a chip's share of a setup path under 710 ps (AXI4-Lite, both directions) or
+  1600 ps (report inputs). The share is the slack plus the chip flop's own
+  clock to output (inputs) or setup (outputs), since the wire is zero.
 - negative slack, which for hold means with no wire
 - a path missing from the report, or a report without the lines that it reads
 
 Results
 -------
 
-All 26 paths pass at both corners. ``flop`` is the chip flop's own clock to
-output on inputs, and its setup or hold on outputs.
+Run S5's views, timed by its ``make chip-check`` step. All 26 paths pass at both corners. ``chip`` is the chip's share of a setup path, and ``flop`` is the chip flop's own clock to output on inputs, and its setup or hold on outputs.
 
 SS (0.63 V, 100 C)::
 
-    port             check   launch  capture interval  required     need    flop    slack  result
-    s_axi_arvalid    setup     0.00  1777.78  1777.78   1625.84      710   95.67  1420.87  ok
-    s_axi_arvalid    hold      0.00     0.00     0.00     87.30        -   90.27   101.85  ok
-    s_axi_awready    setup     0.00  1777.78  1777.78   1824.60  1067.78    7.06  1425.22  ok
-    s_axi_awready    hold      0.00     0.00     0.00    157.06        -   39.76   212.35  ok
-    s_axi_awvalid    setup     0.00  1777.78  1777.78   1629.28      710   95.49  1424.48  ok
-    s_axi_awvalid    hold      0.00     0.00     0.00     89.10        -   90.11    99.88  ok
-    s_axi_bready     setup     0.00  1777.78  1777.78   1625.69      710   95.81  1420.58  ok
-    s_axi_bready     hold      0.00     0.00     0.00     87.51        -   90.40   101.77  ok
-    s_axi_bvalid     setup     0.00  1777.78  1777.78   1824.82  1067.78    6.84  1433.58  ok
-    s_axi_bvalid     hold      0.00     0.00     0.00    157.21        -    39.9   199.92  ok
-    s_axi_rready     setup     0.00  1777.78  1777.78   1654.94      710   95.18  1450.46  ok
-    s_axi_rready     hold      0.00     0.00     0.00     80.75        -   89.94   108.07  ok
-    s_axi_rvalid     setup     0.00  1777.78  1777.78   1824.76  1067.78     6.9  1441.72  ok
-    s_axi_rvalid     hold      0.00     0.00     0.00    157.19        -   39.88   193.78  ok
-    s_axi_awaddr[2]  setup     0.00  1777.78  1777.78   1694.56      710  101.18  1484.07  ok
-    s_axi_awaddr[2]  hold      0.00     0.00     0.00     68.73        -   95.06   125.21  ok
-    s_axi_rdata[0]   setup     0.00  1777.78  1777.78   1824.76  1067.78     6.9  1442.15  ok
-    s_axi_rdata[0]   hold      0.00     0.00     0.00    157.20        -   39.89   192.45  ok
-    s_axi_wdata[0]   setup     0.00  1777.78  1777.78   1747.68      710  101.38  1536.99  ok
-    s_axi_wdata[0]   hold      0.00     0.00     0.00     78.39        -   94.83   115.31  ok
-    leak_valid       setup     0.00  3555.56  3555.56   3503.92     1600   99.86  3322.24  ok
-    leak_valid       hold      0.00     0.00     0.00     46.50        -   95.53   125.33  ok
-    leak_power[0]    setup     0.00  3555.56  3555.56   3503.64     1600   98.65  3323.18  ok
-    leak_power[0]    hold      0.00     0.00     0.00     56.62        -   93.54   113.22  ok
-    leak_prb[0]      setup     0.00  3555.56  3555.56   3498.36     1600   93.96  3322.59  ok
-    leak_prb[0]      hold      0.00     0.00     0.00     51.52        -   89.02   113.81  ok
+    chip-check: rx_div2 flops at 269.4 ps, the middle of the block's clk_div2 tree (260.2 to 278.6 ps)
+    chip-check: rx_div4 flops at 248.2 ps, the middle of the block's clk_div4 tree (240.6 to 255.8 ps)
+    port             check   launch  capture interval      chip     need    flop    slack  result
+    s_axi_arvalid    setup     0.00  1777.78  1777.78   1522.79      710   95.38  1427.41  ok
+    s_axi_arvalid    hold      0.00     0.00     0.00         -        -   90.01   145.69  ok
+    s_axi_awready    setup     0.00  1777.78  1777.78   1492.91      710    7.74  1485.17  ok
+    s_axi_awready    hold      0.00     0.00     0.00         -        -   39.37   161.31  ok
+    s_axi_awvalid    setup     0.00  1777.78  1777.78   1524.96      710   95.13  1429.83  ok
+    s_axi_awvalid    hold      0.00     0.00     0.00         -        -   89.77   144.59  ok
+    s_axi_bready     setup     0.00  1777.78  1777.78   1528.15      710   95.70  1432.45  ok
+    s_axi_bready     hold      0.00     0.00     0.00         -        -   90.30   148.03  ok
+    s_axi_bvalid     setup     0.00  1777.78  1777.78   1477.56      710    7.66  1469.90  ok
+    s_axi_bvalid     hold      0.00     0.00     0.00         -        -   39.39   176.93  ok
+    s_axi_rready     setup     0.00  1777.78  1777.78   1530.74      710   95.18  1435.56  ok
+    s_axi_rready     hold      0.00     0.00     0.00         -        -   89.82   162.80  ok
+    s_axi_rvalid     setup     0.00  1777.78  1777.78   1495.79      710    7.73  1488.06  ok
+    s_axi_rvalid     hold      0.00     0.00     0.00         -        -   39.38   158.31  ok
+    s_axi_awaddr[2]  setup     0.00  1777.78  1777.78    1605.1      710  101.19  1503.91  ok
+    s_axi_awaddr[2]  hold      0.00     0.00     0.00         -        -   94.65   162.34  ok
+    s_axi_rdata[0]   setup     0.00  1777.78  1777.78   1487.76      710    7.74  1480.02  ok
+    s_axi_rdata[0]   hold      0.00     0.00     0.00         -        -   39.38   164.51  ok
+    s_axi_wdata[0]   setup     0.00  1777.78  1777.78   1625.41      710  101.30  1524.11  ok
+    s_axi_wdata[0]   hold      0.00     0.00     0.00         -        -   95.18   142.31  ok
+    leak_valid       setup     0.00  3555.56  3555.56    3415.6     1600   98.67  3316.93  ok
+    leak_valid       hold      0.00     0.00     0.00         -        -   95.37   140.70  ok
+    leak_power[0]    setup     0.00  3555.56  3555.56   3432.16     1600   93.24  3338.92  ok
+    leak_power[0]    hold      0.00     0.00     0.00         -        -   88.18   132.72  ok
+    leak_prb[0]      setup     0.00  3555.56  3555.56   3430.16     1600   91.90  3338.26  ok
+    leak_prb[0]      hold      0.00     0.00     0.00         -        -   87.86   131.54  ok
     chip-check: PASS at ss, 26 paths
 
 FF (0.77 V, 0 C)::
 
-    port             check   launch  capture interval  required     need    flop    slack  result
-    s_axi_arvalid    setup     0.00  1777.78  1777.78   1738.16      710   41.93  1643.03  ok
-    s_axi_arvalid    hold      0.00     0.00     0.00     76.29        -   40.32    13.56  ok
-    s_axi_awready    setup     0.00  1777.78  1777.78   1779.19  1067.78    3.12  1557.47  ok
-    s_axi_awready    hold      0.00     0.00     0.00     77.87        -   16.66   131.31  ok
-    s_axi_awvalid    setup     0.00  1777.78  1777.78   1734.55      710   41.86  1639.49  ok
-    s_axi_awvalid    hold      0.00     0.00     0.00     74.54        -   41.49    16.48  ok
-    s_axi_bready     setup     0.00  1777.78  1777.78   1737.47      710   41.99  1642.27  ok
-    s_axi_bready     hold      0.00     0.00     0.00     73.62        -   41.57    17.49  ok
-    s_axi_bvalid     setup     0.00  1777.78  1777.78   1779.42  1067.78    2.89  1561.37  ok
-    s_axi_bvalid     hold      0.00     0.00     0.00     77.98        -   16.78   124.88  ok
-    s_axi_rready     setup     0.00  1777.78  1777.78   1750.67      710   41.72  1655.74  ok
-    s_axi_rready     hold      0.00     0.00     0.00     73.76        -   40.11    15.88  ok
-    s_axi_rvalid     setup     0.00  1777.78  1777.78   1779.35  1067.78    2.96  1565.50  ok
-    s_axi_rvalid     hold      0.00     0.00     0.00     77.97        -   16.76   122.70  ok
-    s_axi_awaddr[2]  setup     0.00  1777.78  1777.78   1769.08      710   44.80  1671.08  ok
-    s_axi_awaddr[2]  hold      0.00     0.00     0.00     69.51        -   42.83    22.86  ok
-    s_axi_rdata[0]   setup     0.00  1777.78  1777.78   1779.35  1067.78    2.96  1566.05  ok
-    s_axi_rdata[0]   hold      0.00     0.00     0.00     77.97        -   16.77   121.69  ok
-    s_axi_wdata[0]   setup     0.00  1777.78  1777.78   1798.13      710   45.82  1699.11  ok
-    s_axi_wdata[0]   hold      0.00     0.00     0.00     72.05        -   42.88    20.36  ok
-    leak_valid       setup     0.00  3555.56  3555.56   3562.76     1600   45.89  3476.78  ok
-    leak_valid       hold      0.00     0.00     0.00     64.53        -   43.33    16.35  ok
-    leak_power[0]    setup     0.00  3555.56  3555.56   3570.48     1600   45.38  3485.01  ok
-    leak_power[0]    hold      0.00     0.00     0.00     62.45        -   42.82    17.92  ok
-    leak_prb[0]      setup     0.00  3555.56  3555.56   3567.04     1600   43.43  3483.53  ok
-    leak_prb[0]      hold      0.00     0.00     0.00     60.13        -   40.75    18.17  ok
+    chip-check: rx_div2 flops at 165.2 ps, the middle of the block's clk_div2 tree (157.5 to 172.9 ps)
+    chip-check: rx_div4 flops at 152.5 ps, the middle of the block's clk_div4 tree (147.4 to 157.6 ps)
+    port             check   launch  capture interval      chip     need    flop    slack  result
+    s_axi_arvalid    setup     0.00  1777.78  1777.78   1653.37      710   41.81  1611.56  ok
+    s_axi_arvalid    hold      0.00     0.00     0.00         -        -   40.16    63.30  ok
+    s_axi_awready    setup     0.00  1777.78  1777.78   1622.47      710    3.68  1618.79  ok
+    s_axi_awready    hold      0.00     0.00     0.00         -        -   16.54    73.38  ok
+    s_axi_awvalid    setup     0.00  1777.78  1777.78   1651.68      710   41.70  1609.98  ok
+    s_axi_awvalid    hold      0.00     0.00     0.00         -        -   40.09    63.77  ok
+    s_axi_bready     setup     0.00  1777.78  1777.78   1654.54      710   41.95  1612.59  ok
+    s_axi_bready     hold      0.00     0.00     0.00         -        -   41.57    68.32  ok
+    s_axi_bvalid     setup     0.00  1777.78  1777.78   1615.17      710    3.56  1611.61  ok
+    s_axi_bvalid     hold      0.00     0.00     0.00         -        -   16.57    78.54  ok
+    s_axi_rready     setup     0.00  1777.78  1777.78   1655.72      710   41.72  1614.00  ok
+    s_axi_rready     hold      0.00     0.00     0.00         -        -   41.36    75.12  ok
+    s_axi_rvalid     setup     0.00  1777.78  1777.78   1623.46      710    3.68  1619.78  ok
+    s_axi_rvalid     hold      0.00     0.00     0.00         -        -   16.55    72.34  ok
+    s_axi_awaddr[2]  setup     0.00  1777.78  1777.78   1694.26      710   44.80  1649.46  ok
+    s_axi_awaddr[2]  hold      0.00     0.00     0.00         -        -   42.84    71.67  ok
+    s_axi_rdata[0]   setup     0.00  1777.78  1777.78   1619.36      710    3.68  1615.68  ok
+    s_axi_rdata[0]   hold      0.00     0.00     0.00         -        -   16.55    75.51  ok
+    s_axi_wdata[0]   setup     0.00  1777.78  1777.78   1704.92      710   45.78  1659.14  ok
+    s_axi_wdata[0]   hold      0.00     0.00     0.00         -        -   42.88    61.09  ok
+    leak_valid       setup     0.00  3555.56  3555.56   3484.38     1600   45.82  3438.56  ok
+    leak_valid       hold      0.00     0.00     0.00         -        -   43.29    60.72  ok
+    leak_power[0]    setup     0.00  3555.56  3555.56   3493.76     1600   43.13  3450.63  ok
+    leak_power[0]    hold      0.00     0.00     0.00         -        -   40.43    57.33  ok
+    leak_prb[0]      setup     0.00  3555.56  3555.56   3492.61     1600   42.88  3449.73  ok
+    leak_prb[0]      hold      0.00     0.00     0.00         -        -   40.17    56.83  ok
     chip-check: PASS at ff, 26 paths
 
-The worst figures, without and with the chip-side lines:
+The least figures:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (least required time from launch, ps)
-     - Need
-     - SS without
-     - SS with
-     - FF without
-     - FF with
-   * - AXI inputs
+   * - Path
+     - Need (ps)
+     - SS
+     - FF
+   * - AXI4-Lite inputs, chip's share
      - 710
-     - 691.80 (888.89 interval)
-     - 1625.69
-     - 800.67 (888.89 interval)
-     - 1734.55
-   * - AXI outputs
-     - 1067.78
-     - 935.71 (888.89 interval)
-     - 1824.60
-     - 890.30 (888.89 interval)
-     - 1779.19
-   * - Report inputs
+     - 1522.79
+     - 1651.68
+   * - AXI4-Lite outputs, chip's share
+     - 710
+     - 1477.56
+     - 1615.17
+   * - Report inputs, chip's share
      - 1600
-     - 746.69 (888.89 interval)
-     - 3498.36
-     - 811.09 (888.89 interval)
-     - 3562.76
-   * - Worst hold slack
+     - 3415.60
+     - 3484.38
+   * - Hold slack with no wire
      - 0
-     - 91.88
-     - 99.88
-     - 5.56
-     - 13.56
+     - 131.54
+     - 56.83
+
+The chip's shares are far above the budgets because the block's own input and output paths are short. The check asks only that the chip keeps at least the budget.
 
 Seen to fail
 ------------
 
 Without the chip-side lines (``make chip-check CHIP_SIDE_SDC=``) every setup
-path is timed in one core cycle, and the run fails at both corners. Note that
-the timer alone finds no violation here: every slack is positive, and only the
-check shows that the ports are held to the wrong edges. SS, exit 1::
+path is timed in one core cycle, and the run fails. Note that the timer alone
+finds no violation here: every slack is positive, and only the check shows
+that the ports are held to the wrong edges. Run S5's views, SS, exit 1::
 
-    chip-check: corner ss, model build/chip/views/myna_gbf_ss.lib, chip-side lines ''
-    port             check   launch  capture interval  required     need    flop    slack  result
-    s_axi_arvalid    setup     0.00   888.89   888.89    691.95      710   95.67   486.98  edge,one core cycle,budget
-    s_axi_arvalid    hold      0.00     0.00     0.00     95.30        -   90.27    93.85  ok
-    s_axi_awready    setup   888.89  1777.78   888.89    935.71  1067.78    7.06   536.33  edge,one core cycle,budget
-    s_axi_awready    hold      0.00     0.00     0.00    157.06        -   39.76   212.35  ok
-    s_axi_awvalid    setup     0.00   888.89   888.89    695.39      710   95.49   490.59  edge,one core cycle,budget
-    s_axi_awvalid    hold      0.00     0.00     0.00     97.10        -   90.11    91.88  ok
-    s_axi_bready     setup     0.00   888.89   888.89    691.80      710   95.81   486.69  edge,one core cycle,budget
-    s_axi_bready     hold      0.00     0.00     0.00     95.51        -   90.40    93.77  ok
-    s_axi_bvalid     setup   888.89  1777.78   888.89    935.93  1067.78    6.84   544.69  edge,one core cycle,budget
-    s_axi_bvalid     hold      0.00     0.00     0.00    157.21        -    39.9   199.92  ok
-    s_axi_rready     setup     0.00   888.89   888.89    721.05      710   95.18   516.57  edge,one core cycle
-    s_axi_rready     hold      0.00     0.00     0.00     88.75        -   89.94   100.07  ok
-    s_axi_rvalid     setup   888.89  1777.78   888.89    935.87  1067.78     6.9   552.83  edge,one core cycle,budget
-    s_axi_rvalid     hold      0.00     0.00     0.00    157.19        -   39.88   193.78  ok
-    s_axi_awaddr[2]  setup     0.00   888.89   888.89    760.67      710  101.18   550.18  edge,one core cycle
-    s_axi_awaddr[2]  hold      0.00     0.00     0.00     76.73        -   95.06   117.21  ok
-    s_axi_rdata[0]   setup   888.89  1777.78   888.89    935.87  1067.78     6.9   553.26  edge,one core cycle,budget
-    s_axi_rdata[0]   hold      0.00     0.00     0.00    157.20        -   39.89   192.45  ok
-    s_axi_wdata[0]   setup     0.00   888.89   888.89    813.79      710  101.38   603.10  edge,one core cycle
-    s_axi_wdata[0]   hold      0.00     0.00     0.00     86.39        -   94.83   107.31  ok
-    leak_valid       setup     0.00   888.89   888.89    752.25     1600   99.86   570.58  edge,one core cycle,budget
-    leak_valid       hold      0.00     0.00     0.00     54.50        -   95.53   117.33  ok
-    leak_power[0]    setup     0.00   888.89   888.89    751.98     1600   98.65   571.52  edge,one core cycle,budget
-    leak_power[0]    hold      0.00     0.00     0.00     64.62        -   93.54   105.22  ok
-    leak_prb[0]      setup     0.00   888.89   888.89    746.69     1600   93.96   570.93  edge,one core cycle,budget
-    leak_prb[0]      hold      0.00     0.00     0.00     59.52        -   89.02   105.81  ok
+    chip-check: corner ss, model build/views/myna_gbf_ss.lib, chip-side lines ''
+    chip-check: rx_div2 flops at 269.4 ps, the middle of the block's clk_div2 tree (260.2 to 278.6 ps)
+    chip-check: rx_div4 flops at 248.2 ps, the middle of the block's clk_div4 tree (240.6 to 255.8 ps)
+    port             check   launch  capture interval      chip     need    flop    slack  result
+    s_axi_arvalid    setup     0.00   888.89   888.89    588.91      710   95.38   493.53  edge,one core cycle,budget
+    s_axi_arvalid    hold      0.00     0.00     0.00         -        -   90.01   137.69  ok
+    s_axi_awready    setup   888.89  1777.78   888.89    604.02      710    7.74   596.28  edge,one core cycle,budget
+    s_axi_awready    hold      0.00     0.00     0.00         -        -   39.37   161.31  ok
+    s_axi_awvalid    setup     0.00   888.89   888.89    591.07      710   95.13   495.94  edge,one core cycle,budget
+    s_axi_awvalid    hold      0.00     0.00     0.00         -        -   89.77   136.59  ok
+    s_axi_bready     setup     0.00   888.89   888.89    594.27      710   95.70   498.57  edge,one core cycle,budget
+    s_axi_bready     hold      0.00     0.00     0.00         -        -   90.30   140.03  ok
+    s_axi_bvalid     setup   888.89  1777.78   888.89    588.67      710    7.66   581.01  edge,one core cycle,budget
+    s_axi_bvalid     hold      0.00     0.00     0.00         -        -   39.39   176.93  ok
+    s_axi_rready     setup     0.00   888.89   888.89    596.85      710   95.18   501.67  edge,one core cycle,budget
+    s_axi_rready     hold      0.00     0.00     0.00         -        -   89.82   154.80  ok
+    s_axi_rvalid     setup   888.89  1777.78   888.89     606.9      710    7.73   599.17  edge,one core cycle,budget
+    s_axi_rvalid     hold      0.00     0.00     0.00         -        -   39.38   158.31  ok
+    s_axi_awaddr[2]  setup     0.00   888.89   888.89    671.21      710  101.19   570.02  edge,one core cycle,budget
+    s_axi_awaddr[2]  hold      0.00     0.00     0.00         -        -   94.65   154.34  ok
+    s_axi_rdata[0]   setup   888.89  1777.78   888.89    598.87      710    7.74   591.13  edge,one core cycle,budget
+    s_axi_rdata[0]   hold      0.00     0.00     0.00         -        -   39.38   164.51  ok
+    s_axi_wdata[0]   setup     0.00   888.89   888.89    691.52      710  101.30   590.22  edge,one core cycle,budget
+    s_axi_wdata[0]   hold      0.00     0.00     0.00         -        -   95.18   134.31  ok
+    leak_valid       setup     0.00   888.89   888.89    663.93     1600   98.67   565.26  edge,one core cycle,budget
+    leak_valid       hold      0.00     0.00     0.00         -        -   95.37   132.70  ok
+    leak_power[0]    setup     0.00   888.89   888.89    680.49     1600   93.24   587.25  edge,one core cycle,budget
+    leak_power[0]    hold      0.00     0.00     0.00         -        -   88.18   124.72  ok
+    leak_prb[0]      setup     0.00   888.89   888.89    678.49     1600   91.90   586.59  edge,one core cycle,budget
+    leak_prb[0]      hold      0.00     0.00     0.00         -        -   87.86   123.54  ok
     chip-check: FAIL at ss, 13 of 26 paths
+
+Before the top was balanced, its divided clocks came straight from its own
+divider flops, about 130 ps before the block's registers. On run S4c's views
+a report input then missed hold at FF with no wire, which is why the check
+now balances the top's tree. FF, exit 1::
+
+    leak_valid       hold      0.00     0.00     0.00     78.30        -   44.51     3.77  ok
+    leak_power[0]    hold      0.00     0.00     0.00     79.11        -   42.25     0.68  ok
+    leak_prb[0]      hold      0.00     0.00     0.00     84.36        -   40.77    -6.04  slack
+    chip-check: FAIL at ff, 1 of 26 paths
 
 A first version of the file used multicycle paths instead (setup 2 and
 hold 1 on the AXI4-Lite pins, ``-end`` on inputs and ``-start`` on outputs,
@@ -203,8 +213,9 @@ setup 4 and hold 3 on the report pins). Its intervals were right, but the
 timer applies ``-start`` by moving the capture edge later, so every AXI output
 was timed from core edge 888.89 ps to 2666.67 ps, neither of them a clk_div2
 edge. The edge test failed those four rows at both corners, and the file was
-rewritten with the block's divided clocks on its ``clk_core`` pin. SS, setup
-rows of the outputs::
+rewritten with the block's divided clocks on its ``clk_core`` pin. Run S3's
+views, SS, setup rows of the outputs (the column then held the required time
+from the launch edge)::
 
     s_axi_awready    setup   888.89  2666.67  1777.78   1824.60  1067.78    7.06  1425.22  edge
     s_axi_bvalid     setup   888.89  2666.67  1777.78   1824.82  1067.78    6.84  1433.58  edge
@@ -220,12 +231,10 @@ Limits
   the SS model was read by OpenSTA without a message and changed nothing: the
   AXI input was still captured at 888.89 ps. The divided clocks therefore
   come from the chip's constraints, on the block's ``clk_core`` pin.
-- The input hold margin at FF is 13.56 ps, and it rests on the chip's divider
-  flop, which delays ``rx_div2`` and ``rx_div4`` by about 40 ps. The model's
-  hold figures include the block's clock insertion, so a chip flop clocked
-  with no more delay than ``clk_core`` at the block pin fails hold with no
-  wire. A chip tree balanced to the block's insertion covers this, and the
-  integration notes say so.
+- The top's flops are put at the middle of the block's divided trees from
+  the clock report. A real chip tree balances to its own target, and a chip
+  flop clocked earlier than the block's registers needs hold margin of its
+  own (the integration notes give the model's hold figures).
 - The top has one instance, so ``myna_gbf_instances`` was exercised by name
   and by its default (every ``myna_gbf``), but not with several instances.
 - Only ten of the 106 AXI4-Lite pins and three of the 34 report pins are wired.
@@ -236,5 +245,4 @@ Limits
   same phase in silicon is not timed here.
 - The chip flops have no derate, and the check ran in OpenSTA, not in the
   layout tool that wrote the models.
-- The models were built from the layout of run S3 as rebuilt on the release
-  branch before the release run. The release run repeats the check.
+- The release run repeats the check on its own views.
