@@ -166,6 +166,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,700
      - SIGNOFF PASS, 14 of 14 steps; 36,961 cells and 13 SRAMs; drop 2.37%
+   * - S6
+     - ac48026
+     - release run of release 1.0, clean checkout, empty build folder
+     - sign-off +29.7 ps setup
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 5,700
+     - SIGNOFF PASS with record, 14 of 14 steps; same layout as S5
 
 Records:
 
@@ -182,3 +192,4 @@ Records:
 - K2, the floorplan, scan and views checks seen to fail: ``k2_checks_seen_to_fail.rst``
 - T1, the chip-side constraints timed on a small top: ``t1_chip_side_constraints.rst``
 - S4a to S4c and S5, the sign-off runs after the RTL change: ``s4_after_rtl_change.rst``
+- S6, the release run of release 1.0, with the clock reports and the worst-path table: ``s6_release.rst``

@@ -4,13 +4,13 @@ Myna-GBF is the guard-band receive filter of one receive antenna in a subband-fu
 
 ![Floorplan of the signed-off layout](doc/layout_floorplan.png)
 
-The picture is the layout of run S5: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
+The picture is the signed-off layout of runs S5 and S6: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
 
-**Status: release 1.0 candidate.** Run S5, `make signoff` on this commit's content in the working tree, gave SIGNOFF PASS with all 29 applicable checks (the record check only wrote its figures) and every check of the project's own passed. The release run is `make signoff` from a clean checkout of this commit with an empty build folder; its record and the final status follow in the next commit.
+**Status: release 1.0, signed off.** Release 1.0 is commit ac48026, tagged `v1.0`. Run S6, `make signoff` from a clean checkout of that commit with an empty build folder, gave SIGNOFF PASS with all 30 applicable checks, the record check included, and all 14 steps passed, the project's own checks among them. Its record is [runs/s6_release.rst](runs/s6_release.rst). The commits after ac48026 add only the record of that run and this status.
 
 ## Targets and results
 
-Figures are from run S5. `make worst-paths` writes the worst path of every clock pair and interface, with what limits it, to `build/pnr/reports/worst_paths.rst`.
+Figures are from run S6 (the same layout as S5). The worst path of every clock pair and interface, with what limits it, is in the [worst-path table](runs/s6_release.rst#worst-paths) of the release record, which `make worst-paths` writes.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -64,6 +64,7 @@ The block is signed off at full size in both modes (`func`, `shift`) by the `sig
 - The FF hold margin is 13.2 ps. A block's hold reads 4 to 6 ps worse inside the chip's flat timing, which this margin covers with little to spare.
 - The static drop is 2.37% of the 3% limit, with ideal supplies on the 14 M9 straps of each rail. The chip's grid adds its own drop.
 - The timing models have `clk_core` as their only clock, and the divided-clock ports rely on the chip-side constraints. The model writer cannot carry a clock made inside the block (run T1).
+- The testbench's own list of what it does not check (for example `shadow_complete` after a lone `rst_div2_n` that stops a regeneration before its first write, and the newer directed runs at 6 and 7 slices) is in [tb/README.rst](tb/README.rst), under Not checked.
 - Three mutants survive. None changes behaviour that the specification defines; [tb/README.rst](tb/README.rst) gives the reasoning for each.
 - A zero-delay simulation gives a divided-clock register the new value of a core register that changes at a common edge, where the silicon gives the old one. The RTL keeps its handshakes off those edges (the write channel, the status copies, and since release 1.0 the slot boundary), but the downlink period flag reaches the averager as a level, so a report within one clk_div4 cycle of a period end can be taken differently in simulation and in silicon. The integration notes require reports to arrive after their symbol has ended.
 - The lock's `cells = 100000` is the plan's size, twice the requirements' "about 50,000 instances". Nothing fails under it, so it is not a pending row.
