@@ -368,7 +368,7 @@ Register map
      - W1C
      - a coefficient read with bad parity, one bit per slice
 
-Status fields from other domains are read as they stand at the clk_div2 edge that samples them. A clear written in the same cycle as a new event may lose either one, and the order is free.
+Status fields from other domains are read as they stand at the clk_div2 edge that samples them. The core keeps ``active_bank``, ``shadow_complete``, ``coef_valid``, ``overrun``, ``phase_error``, ``parity_error`` and ``SKIP_COUNT`` in copies that change only at core edges that are not clk_div2 edges, and a read returns them as they stood after the core edge four core edges before the clk_div2 edge at which ``s_axi_rvalid`` rises. A slot boundary or sample captured at core edge E changes ``active_bank``, ``coef_valid``, ``SKIP_COUNT`` and ``overrun`` at edge E + 1, so a read shows the change if E is at least five core edges before that clk_div2 edge, and otherwise shows the value before it. A clear written in the same cycle as a new event may lose either one, and the order is free.
 
 After a lone ``rst_div2_n``, ``regen_running``, ``level``, the sticky bits, ``PEAK_LOWER`` and ``PEAK_UPPER`` read 0, because the reset clears them or the registers that hold them. ``active_bank``, ``coef_valid`` and ``avg_clearing`` are kept in the core and clk_div4 domains, which the reset does not touch, so they read the same as before it. ``shadow_complete`` is neither set nor cleared by the reset. It reads 0 when the reset stopped a regeneration after one of its writes was taken, and otherwise keeps its value.
 
@@ -406,6 +406,8 @@ Concurrent requests
      - The order is free, but the swap always takes the shadow bank whole, never a mix. A ``slot_start`` captured before the data write is taken swaps in the shadow contents without it, and the write then goes into the new shadow bank. One captured while the write or commit is in the write channel or the core write pipeline, or after the write and before the commit has landed, skips the swap and counts it. One captured after the commit has landed swaps in the written contents. ``STATUS.active_bank`` and ``SKIP_COUNT`` show which happened.
    * - Trigger while a regeneration runs
      - The regeneration restarts at level select with the new snapshot.
+   * - End-of-symbol report near the end of a downlink period
+     - With the report captured at clk_div4 edge D and the period end (``slot_start`` after a downlink symbol, or the fall of ``slot_dl``) captured at core edge E, the report starts the regeneration of that period if E is D + 6 or earlier. If E is D + 7 or later, that report starts nothing for this period end, and the next end-of-symbol report starts its regeneration. The shadow bank and ``STATUS.shadow_complete`` follow the regeneration that ran.
    * - Reports in adjacent clk_div4 cycles
      - The second is dropped and counted.
    * - Report in the same clk_div4 cycle as a ``DROP_COUNT`` clear

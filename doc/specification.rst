@@ -68,6 +68,59 @@ The dividers are a free-running two-bit phase count on clk_core, with no reset. 
 - After the core reset has been released, a ``div_sync`` that agrees with the running phase changes nothing. One that disagrees is not applied, and sets the sticky phase error (``STATUS.phase_error``).
 - The dividers keep running through every reset. After power-up the phase is unknown until ``div_sync`` has been pulsed once while ``rst_core_n`` is asserted, which the integration notes require.
 
+Crossings to slower clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a common edge the silicon gives a slower-clock register the value that a faster-clock register held before the edge. A zero-delay simulation of the RTL or a netlist makes the divided clocks from the divider flops, so the core registers change first and the divided-clock registers take the new value. No outcome may depend on that difference. The two divided clocks come from divider flops on the same core edge, so between them the simulation takes the old value, as the silicon does.
+
+The table lists every signal that a faster clock launches and a slower clock captures. ``make crossing-list`` prints the launching and capturing registers of every such path from the synthesized netlist, and the table names each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Launch, capture
+     - Changes at a common edge
+     - Why no outcome depends on it
+   * - ``st_phase_error``
+     - clk_core, clk_div2 (``STATUS``)
+     - no
+     - copied at core edges that start ``p`` = 1 and 3
+   * - ``active_bank``, ``coef_valid``, ``shadow_complete``, ``overrun``, ``parity_error``, ``skip_count``
+     - clk_core, clk_div2 (``STATUS``, ``SKIP_COUNT``)
+     - release 1.0: yes, at any swap, skip, write or event; release 1.1: no
+     - since release 1.1 the registers read core copies (``st_*``) that change only at core edges that start ``p`` = 1 and 3
+   * - ``shadow_complete``
+     - clk_core, clk_div2 (regenerator's end of run)
+     - release 1.0: yes, when the last write lands; release 1.1: no
+     - since release 1.1 the regenerator reads the same copy as ``STATUS``
+   * - ``wr_full``
+     - clk_core, clk_div2 (write channel)
+     - release 1.0: yes, when a waiting write drains; release 1.1: no
+     - since release 1.1 it changes only at core edges that start ``p`` = 1 and 3, which are also the edges after a take
+   * - ``slot_toggle``
+     - clk_core, clk_div4 (averager's slot boundary and its clock gate)
+     - no
+     - toggles only at core edges that are not clk_div4 edges (since the RTL change of release 1.0)
+   * - ``period_pending``
+     - clk_core, clk_div4 (regeneration trigger)
+     - release 1.0: yes, when a period end is captured in cycle ``p`` = 3; release 1.1: no
+     - since release 1.1 it is set only at core edges that are not clk_div4 edges, and it is cleared at the edge that starts ``p`` = 1
+   * - ``cfg_lo``, ``cfg_hi``, ``cfg_alpha``, ``cfg_n``, ``cfg_last_prb``
+     - clk_div2, clk_div4 (averager's configuration copy)
+     - yes, at a register write
+     - both divided clocks take the old value, and the copy is taken only at a slot boundary or during the memory clear, where a write in the same cycle may give either value
+   * - ``cfg_regen_enable``
+     - clk_div2, clk_div4 (regeneration trigger)
+     - yes, at a register write
+     - both divided clocks take the old value
+   * - ``clr_drop_count``
+     - clk_div2, clk_div4 (``DROP_COUNT``)
+     - yes
+     - held for two clk_div2 cycles, so exactly one clk_div4 edge takes it in simulation and in silicon
+
+Release 1.1 was made as a functional ECO on the routed database of release 1.0, and the RTL change of release 1.1 is the patch in ``eco/``. Release 1.0 behaved as the silicon does at each of these edges, and its zero-delay simulations did not.
+
 Scan
 ~~~~
 
@@ -209,7 +262,7 @@ Writes wait for a bank that an output in flight still reads. An output reads its
 Write channel
 ~~~~~~~~~~~~~
 
-The regenerator and the direct shadow write of the register map share one write channel from clk_div2 into the core domain. It carries at most one write every clk_div2 cycle, and the core holds one write in a register on its side, which the clk_div2 side sees as full. From there a core pipeline runs west along the slices, and each slice stages one write until a free cycle of its SRAM, which comes within two core cycles.
+The regenerator and the direct shadow write of the register map share one write channel from clk_div2 into the core domain. It carries at most one write every clk_div2 cycle, and the core holds one write in a register on its side, which the clk_div2 side sees as full. The full flag changes only at core edges that start ``p`` = 1 and 3. From there a core pipeline runs west along the slices, and each slice stages one write until a free cycle of its SRAM, which comes within two core cycles.
 
 Leakage averager
 ----------------
@@ -233,9 +286,11 @@ After ``rst_core_n`` or ``rst_div4_n`` the averager clears every entry of both m
 Regeneration trigger
 ~~~~~~~~~~~~~~~~~~~~
 
-A downlink period ends in the core cycle in which ``slot_dl`` falls, or in which ``slot_start`` is captured while ``slot_dl`` was high in the previous core cycle. The previous cycle's value is used because ``slot_dl`` changes in the same cycle as ``slot_start`` at a slot boundary, so the start of a downlink slot after an uplink slot is not the end of a downlink period. A period end sets a pending flag in the core domain.
+A downlink period ends in the core cycle in which ``slot_dl`` falls, or in which ``slot_start`` is captured while ``slot_dl`` was high in the previous core cycle. The previous cycle's value is used because ``slot_dl`` changes in the same cycle as ``slot_start`` at a slot boundary, so the start of a downlink slot after an uplink slot is not the end of a downlink period. A period end sets a pending flag in the core domain at the next core edge. The averager reads the flag on clk_div4, so where that edge is a clk_div4 edge the flag is set one core edge later.
 
-An accepted report whose PRB index equals ``L`` ends a symbol. A ``slot_start`` in the same cycle as a fall of ``slot_dl`` ends one period, not two. If ``CTRL.regen_enable`` is 0, an end-of-symbol report starts nothing and leaves the pending flag and the peaks as they are. If the pending flag is set and ``CTRL.regen_enable`` is 1, the averager first applies that report, then copies both edge peaks into a snapshot, clears the peaks, clears the pending flag and starts one regeneration. In a DDDSU pattern each of D0, D1, D2 and S is regenerated once, and U is not. This relies on a symbol's reports reaching the block after that symbol has ended at the slot timing port, which the integration notes state.
+An accepted report whose PRB index equals ``L`` ends a symbol. A ``slot_start`` in the same cycle as a fall of ``slot_dl`` ends one period, not two. If ``CTRL.regen_enable`` is 0, an end-of-symbol report starts nothing and leaves the pending flag and the peaks as they are. If the pending flag is set and ``CTRL.regen_enable`` is 1, the averager first applies that report, then copies both edge peaks into a snapshot, clears the peaks, clears the pending flag and starts one regeneration. In a DDDSU pattern each of D0, D1, D2 and S is regenerated once, and U is not.
+
+The averager reads the flag at the second clk_div4 edge after the edge that captures the report. A report captured at clk_div4 edge D therefore finds the flag set if the period end is captured at core edge D + 6 or earlier, and starts the regeneration of that period. A period end captured at D + 7 or later is not seen by that report, and its regeneration starts with the next end-of-symbol report. The interface specification gives this as a concurrent request.
 
 Regenerator
 -----------
