@@ -1,0 +1,114 @@
+# FUNCTIONAL ECO (RELEASE 1.1)
+# The RTL, the flow and its database stay those of release 1.0. The change
+# is the patches in eco/, applied to a copy of the sources, synthesized
+# there and copied into the routed 1.0 database by flow/eco_patch.tcl.
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v
+
+# The 1.0 layout that the ECO starts from is this tree's own flow on its
+# unchanged sources. It must equal the release run's layout to the byte.
+BASE_COMMIT := ac4802694295867f5c9945178e19d867b77a2c4c
+BASE_SOURCES := rtl design.json constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
+	flow tools/synth.tcl tools/place_hook.tcl tools/cts_hook.tcl
+BASE_LAYOUT_SHA256 := eco/base_layout.sha256
+
+.PHONY: eco-src eco-synth eco-bench eco-base-check eco-layout eco-final
+
+# SOURCES
+eco-src: $(ECO_DESIGN_JSON)
+
+$(ECO_SRC).inputs: $(wildcard rtl/*.v rtl/models/*.v tb/*.sv tb/*.v) design.json $(ECO_PATCHES) FORCE
+	$(call inputs_checksum,$(filter-out FORCE,$^))
+
+$(ECO_DESIGN_JSON): $(ECO_SRC).inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) -c 'import json, sys; \
+		src = sys.argv[1]; d = json.load(open(src + "/design.json")); \
+		local = lambda f: src + "/" + f if f.startswith(("rtl/", "tb/")) else f; \
+		d["files"] = [local(f) for f in d["files"]]; \
+		d["bench"]["files"] = [local(f) for f in d["bench"]["files"]]; \
+		json.dump(d, open(src + "/design.json", "w"), indent=2)' $(ECO_SRC)
+
+# Recursive calls, because the bench and synthesis rules read their file
+# lists from design.json when make starts.
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(ECO_DESIGN_JSON)"))["files"] if "/models/" not in f))')
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory $(ECO_SYNTH_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		DESIGN_JSON=$(ECO_DESIGN_JSON) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-bench: eco-src
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_DIR)/tb
+
+# BASE LAYOUT
+# The ECO starts from release 1.0's final database, which make rebuilds from
+# the sources of that release. They are this tree's own, and must match the
+# release commit in the history, and the DEF must match the release run's.
+eco-base-check: $(PNR_DIR)/6_final.def
+	git diff --quiet $(BASE_COMMIT) -- $(BASE_SOURCES) \
+		|| { echo "FAIL: the layout sources differ from release 1.0 ($(BASE_COMMIT))"; exit 1; }
+	cd $(PNR_DIR) && sha256sum -c $(abspath $(BASE_LAYOUT_SHA256))
+
+# PATCHED NETLIST
+# The start's final netlist with the cones of the changed endpoints copied
+# from the new synthesis, and the gates that no longer drive anything
+# removed.
+ECO_PATCH_INPUTS = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(PNR_DIR)/6_final.v scripts/eco_netlist.py $(LIBS)
+
+$(ECO_DIR)/patch.inputs: $(ECO_PATCH_INPUTS) FORCE
+	$(call inputs_checksum,$(ECO_PATCH_INPUTS))
+
+$(ECO_DIR)/patched.v: $(ECO_DIR)/patch.inputs
+	$(PYTHON) scripts/eco_netlist.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+		--start $(PNR_DIR)/6_final.v --lib $(LIBS) --out $@ \
+		--report $(ECO_DIR)/patch.rpt --tcl $(ECO_DIR)/patch.tcl
+
+# LAYOUT
+# The router updates the 1.0 database to the patched netlist, places the
+# new cells with every start cell held, clocks and stitches the new
+# registers, repairs, routes what changed, fills and writes the views.
+ECO_LAYOUT_INPUTS = $(ECO_DIR)/patched.v $(PNR_DIR)/6_final.odb $(LAYOUT_INPUTS) \
+	flow/eco_patch.tcl flow/eco_settings.tcl tools/eco_hook.tcl
+
+$(ECO_DIR)/layout.inputs: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call inputs_checksum,$(ECO_LAYOUT_INPUTS))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/layout.inputs
+	@mkdir -p $(ECO_DIR)/logs
+	$(PNR_ENV) ECO_START_DB=$(PNR_DIR)/6_final.odb ECO_DIR=$(ECO_DIR) ECO_NETLIST=$(ECO_DIR)/patched.v \
+		ECO_PATCH_TCL=$(ECO_DIR)/patch.tcl ECO_NETLIST_HOOK=tools/eco_hook.tcl $(PNR_EXE) -exit flow/eco_patch.tcl > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
+		|| (tail -n 30 $(ECO_DIR)/logs/eco_patch.log; exit 1)
+	grep -E '^eco: [0-9]' $(ECO_DIR)/logs/eco_patch.log
+	cat $(ECO_DIR)/reports/6_final_timing.rpt
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(ECO_DIR)/6_final.def $@ > $(ECO_DIR)/logs/6_final_gds.log 2>&1 \
+		|| (tail -n 30 $(ECO_DIR)/logs/6_final_gds.log; rm -f $@; exit 1)
+	tail -n 3 $(ECO_DIR)/logs/6_final_gds.log
+
+eco-layout: eco-synth $(PNR_DIR)/6_final.odb
+	$(MAKE) --no-print-directory $(ECO_DIR)/6_final.gds
+
+# CHECKS OF THE ECO
+# Equivalence of the final netlist with the changed RTL, and the four-state
+# reset run on the changed sources.
+eco-eq: eco-src
+	$(MAKE) --no-print-directory eq-eco-final RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+.PHONY: eq-eco-final eco-bench-reset-x
+eq-eco-final: $(LIBS)
+	$(call equivalence,eco_final,$(ECO_DIR)/6_final.v)
+
+eco-bench-reset-x: eco-src
+	$(MAKE) --no-print-directory bench-reset-x DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_DIR)/tb
