@@ -15,6 +15,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
+include tools/eco.mk
 
 # MODEL AND CASES
 
