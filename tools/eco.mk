@@ -54,8 +54,11 @@ eco-bench: eco-src
 # the sources of that release. They are this tree's own, and must match the
 # release commit in the history, and the DEF must match the release run's.
 eco-base-check: $(PNR_DIR)/6_final.def
-	git diff --quiet $(BASE_COMMIT) -- $(BASE_SOURCES) \
-		|| { echo "FAIL: the layout sources differ from release 1.0 ($(BASE_COMMIT))"; exit 1; }
+	@files=$$(git ls-tree -r --name-only $(BASE_COMMIT) -- $(BASE_SOURCES) 2>/dev/null); \
+	[ -n "$$files" ] || { echo "FAIL: release commit $(BASE_COMMIT) is not in this history"; exit 1; }; \
+	git diff --quiet $(BASE_COMMIT) -- $$files \
+		|| { echo "FAIL: layout sources differ from release 1.0:"; git diff --stat $(BASE_COMMIT) -- $$files; exit 1; }; \
+	echo "base: $$(echo $$files | wc -w) layout sources equal those of $(BASE_COMMIT)"
 	cd $(PNR_DIR) && sha256sum -c $(abspath $(BASE_LAYOUT_SHA256))
 
 # PATCHED NETLIST
@@ -97,7 +100,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/stream_gds.py
 		|| (tail -n 30 $(ECO_DIR)/logs/6_final_gds.log; rm -f $@; exit 1)
 	tail -n 3 $(ECO_DIR)/logs/6_final_gds.log
 
-eco-layout: eco-synth $(PNR_DIR)/6_final.odb
+eco-layout: eco-synth eco-base-check
 	$(MAKE) --no-print-directory $(ECO_DIR)/6_final.gds
 
 # CHECKS OF THE ECO
@@ -112,3 +115,18 @@ eq-eco-final: $(LIBS)
 
 eco-bench-reset-x: eco-src
 	$(MAKE) --no-print-directory bench-reset-x DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_DIR)/tb
+
+# CROSSINGS TO SLOWER CLOCKS
+# Every launching register of a path from a faster to a slower clock in the
+# synthesized netlist, held to the specification's crossing table.
+CROSSING_NETLIST ?= $(ECO_SYNTH_NETLIST)
+CROSSING_SPEC ?= doc/specification.rst
+
+.PHONY: crossing-list
+crossing-list: $(LIBS)
+	@mkdir -p $(ECO_DIR)/reports
+	SYNTH_NETLIST=$(CROSSING_NETLIST) PNR_LIBS="$(LIBS)" CROSSING_LIST_FILE=$(ECO_DIR)/reports/crossings.tsv \
+		$(PNR_EXE) -exit scripts/crossing_list.tcl > $(ECO_DIR)/logs/crossing_list.log 2>&1 \
+		|| (tail -n 20 $(ECO_DIR)/logs/crossing_list.log; exit 1)
+	grep 'register pairs' $(ECO_DIR)/logs/crossing_list.log
+	$(PYTHON) scripts/crossing_table.py $(ECO_DIR)/reports/crossings.tsv --spec $(CROSSING_SPEC)
