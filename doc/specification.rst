@@ -73,7 +73,7 @@ Crossings to slower clocks
 
 At a common edge the silicon gives a slower-clock register the value that a faster-clock register held before the edge. A zero-delay simulation of the RTL or a netlist makes the divided clocks from the divider flops, so the core registers change first and the divided-clock registers take the new value. No outcome may depend on that difference. The two divided clocks come from divider flops on the same core edge, so between them the simulation takes the old value, as the silicon does.
 
-The table lists every signal that a faster clock launches and a slower clock captures. ``make crossing-list`` prints the launching and capturing registers of every such path from the synthesized netlist, and the table names each of them.
+The table lists every signal that a faster clock launches and a slower clock captures. ``make crossing-list`` finds the launching and capturing registers of every such path in the synthesized netlist of release 1.1, and fails unless the table names each launching signal.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,11 @@ The table lists every signal that a faster clock launches and a slower clock cap
      - clk_core, clk_div2 (``STATUS``)
      - no
      - copied at core edges that start ``p`` = 1 and 3
-   * - ``active_bank``, ``coef_valid``, ``shadow_complete``, ``overrun``, ``parity_error``, ``skip_count``
+   * - ``active_bank``, ``coef_valid``, ``shadow_complete``, ``overrun``, ``parity_error``, ``skip_count``, and since release 1.1 their copies ``st_active_bank``, ``st_coef_valid``, ``st_shadow_complete``, ``st_overrun``, ``st_parity``, ``st_skip_count``
      - clk_core, clk_div2 (``STATUS``, ``SKIP_COUNT``)
      - release 1.0: yes, at any swap, skip, write or event; release 1.1: no
      - since release 1.1 the registers read core copies (``st_*``) that change only at core edges that start ``p`` = 1 and 3
-   * - ``shadow_complete``
+   * - ``shadow_complete``, since release 1.1 ``st_shadow_complete``
      - clk_core, clk_div2 (regenerator's end of run)
      - release 1.0: yes, when the last write lands; release 1.1: no
      - since release 1.1 the regenerator reads the same copy as ``STATUS``
