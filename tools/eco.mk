@@ -109,7 +109,7 @@ eco-layout: eco-synth eco-base-check
 eco-eq: eco-src
 	$(MAKE) --no-print-directory eq-eco-final RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
 
-.PHONY: eq-eco-final eco-bench-reset-x
+.PHONY: eq-eco-final eco-bench-reset-x eco-bench-saturate
 eq-eco-final: $(LIBS)
 	$(call equivalence,eco_final,$(ECO_DIR)/6_final.v)
 
@@ -124,9 +124,12 @@ CROSSING_SPEC ?= doc/specification.rst
 
 .PHONY: crossing-list
 crossing-list: $(LIBS)
-	@mkdir -p $(ECO_DIR)/reports
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
 	SYNTH_NETLIST=$(CROSSING_NETLIST) PNR_LIBS="$(LIBS)" CROSSING_LIST_FILE=$(ECO_DIR)/reports/crossings.tsv \
 		$(PNR_EXE) -exit scripts/crossing_list.tcl > $(ECO_DIR)/logs/crossing_list.log 2>&1 \
 		|| (tail -n 20 $(ECO_DIR)/logs/crossing_list.log; exit 1)
 	grep 'register pairs' $(ECO_DIR)/logs/crossing_list.log
 	$(PYTHON) scripts/crossing_table.py $(ECO_DIR)/reports/crossings.tsv --spec $(CROSSING_SPEC)
+
+eco-bench-saturate: eco-src
+	$(MAKE) --no-print-directory bench-saturate DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_DIR)/tb

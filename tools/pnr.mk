@@ -8,6 +8,10 @@ MAGICK ?= magick
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_DIR ?= $(BUILD)/pnr
 PNR_LOG_DIR := $(PNR_DIR)/logs
+
+# The checks of the final layout read FINAL_DIR: the ECO of release 1.1 by
+# default, the flow's own layout with FINAL_DIR=$(PNR_DIR).
+FINAL_DIR ?= $(BUILD)/eco
 PNR_SDC ?= constraints/$(TOP)_func.sdc
 PNR_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 
@@ -134,17 +138,17 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 
 # Skew and insertion of the routed trees, one session for each corner and
 # mode, on the final parasitics. Every session runs, and any miss fails.
-clock-report: $(PNR_DIR)/6_final.odb
-	@mkdir -p $(PNR_DIR)/reports
+clock-report: $(FINAL_DIR)/6_final.odb
+	@mkdir -p $(FINAL_DIR)/reports $(FINAL_DIR)/logs
 	@status=0; for corner in slow fast; do for mode in func shift; do \
 		libs="$(LIBS)"; if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; fi; \
-		report=$(PNR_DIR)/reports/clock_$${corner}_$${mode}.rpt; rm -f $$report; \
-		$(PNR_ENV) PNR_LIBS="$$libs" CLOCK_REPORT_DB=$(PNR_DIR)/6_final.odb \
-			CLOCK_REPORT_SPEF=$(PNR_DIR)/6_final.spef CLOCK_REPORT_CORNER=$$corner \
+		report=$(FINAL_DIR)/reports/clock_$${corner}_$${mode}.rpt; rm -f $$report; \
+		$(PNR_ENV) PNR_LIBS="$$libs" CLOCK_REPORT_DB=$(FINAL_DIR)/6_final.odb \
+			CLOCK_REPORT_SPEF=$(FINAL_DIR)/6_final.spef CLOCK_REPORT_CORNER=$$corner \
 			CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_FILE=$$report \
-			$(PNR_EXE) -exit scripts/clock_report.tcl > $(PNR_LOG_DIR)/clock_$${corner}_$${mode}.log 2>&1 \
+			$(PNR_EXE) -exit scripts/clock_report.tcl > $(FINAL_DIR)/logs/clock_$${corner}_$${mode}.log 2>&1 \
 			|| status=1; \
-		cat $$report || { tail -n 20 $(PNR_LOG_DIR)/clock_$${corner}_$${mode}.log; status=1; }; \
+		cat $$report || { tail -n 20 $(FINAL_DIR)/logs/clock_$${corner}_$${mode}.log; status=1; }; \
 	done; done; exit $$status
 
 # Worst setup paths at SS and hold paths at FF by clock pair and interface,
@@ -157,24 +161,24 @@ WORST_PATHS_SESSIONS := slow_func slow_shift fast_func fast_shift
 
 .PHONY: worst-paths
 worst-paths:
-	@mkdir -p $(PNR_DIR)/reports
-	@rm -f $(PNR_DIR)/reports/worst_paths.rst
+	@mkdir -p $(FINAL_DIR)/reports
+	@rm -f $(FINAL_DIR)/reports/worst_paths.rst
 	@status=0; for session in $(WORST_PATHS_SESSIONS); do \
 		corner=$${session%_*}; mode=$${session#*_}; \
 		libs="$(LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/SS.spef; \
 		if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/FF.spef; fi; \
-		base=$(PNR_DIR)/reports/worst_paths_$$session; rm -f $$base.txt $$base.tsv; \
-		$(PNR_ENV) PNR_LIBS="$$libs" WORST_PATHS_DB=$(PNR_DIR)/6_final.odb WORST_PATHS_SPEF=$$spef \
+		base=$(FINAL_DIR)/reports/worst_paths_$$session; rm -f $$base.txt $$base.tsv; \
+		$(PNR_ENV) PNR_LIBS="$$libs" WORST_PATHS_DB=$(FINAL_DIR)/6_final.odb WORST_PATHS_SPEF=$$spef \
 			WORST_PATHS_CORNER=$$corner WORST_PATHS_MODE=$$mode WORST_PATHS_FILE=$$base.txt \
 			$(PNR_EXE) -exit scripts/worst_paths.tcl > $$base.log 2>&1 \
 			|| { tail -n 20 $$base.log; status=1; }; \
 	done; \
-	$(PYTHON) scripts/worst_paths_table.py $(PNR_DIR)/reports/worst_paths.rst \
-		$(foreach session,$(WORST_PATHS_SESSIONS),$(PNR_DIR)/reports/worst_paths_$(session).tsv) || status=1; \
-	cat $(PNR_DIR)/reports/worst_paths.rst; exit $$status
+	$(PYTHON) scripts/worst_paths_table.py $(FINAL_DIR)/reports/worst_paths.rst \
+		$(foreach session,$(WORST_PATHS_SESSIONS),$(FINAL_DIR)/reports/worst_paths_$(session).tsv) || status=1; \
+	cat $(FINAL_DIR)/reports/worst_paths.rst; exit $$status
 
-vt-mix: $(PNR_DIR)/6_final.odb
-	$(PNR_ENV) VT_MIX_DB=$(PNR_DIR)/6_final.odb $(PNR_EXE) -exit scripts/vt_mix.tcl
+vt-mix: $(FINAL_DIR)/6_final.odb
+	$(PNR_ENV) VT_MIX_DB=$(FINAL_DIR)/6_final.odb $(PNR_EXE) -exit scripts/vt_mix.tcl
 
 # The picture is cut to 16 colours so that it stays small enough for the
 # README.
@@ -185,15 +189,15 @@ layout-picture: $(PNR_DIR)/3_place.def
 
 # Floorplan picture: placement, macros and pins with the M8 and M9 straps
 # laid over them, M9 in orange and M8 in cyan, half transparent
-layout-floorplan: $(PNR_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_final PICTURE=$(PNR_DIR)/floorplan_cells.png \
-		PICTURE_STRAPS=$(PNR_DIR)/floorplan_straps.png $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
-		> $(PNR_LOG_DIR)/layout_floorplan.log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/layout_floorplan.log; exit 1)
-	$(MAGICK) $(PNR_DIR)/floorplan_straps.png -fuzz 6% -fill '#ff9900' -opaque '#7c9630' -fill '#33ddff' -opaque '#532c89' \
-		-fuzz 8% -transparent black -channel A -evaluate multiply 0.5 +channel $(PNR_DIR)/floorplan_straps_overlay.png
-	$(MAGICK) $(PNR_DIR)/floorplan_cells.png $(PNR_DIR)/floorplan_straps_overlay.png -composite -colors 32 -strip doc/layout_floorplan.png
+layout-floorplan: $(FINAL_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(FINAL_DIR) PICTURE_STAGE=6_final PICTURE=$(FINAL_DIR)/floorplan_cells.png \
+		PICTURE_STRAPS=$(FINAL_DIR)/floorplan_straps.png $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
+		> $(FINAL_DIR)/logs/layout_floorplan.log 2>&1 || (tail -n 30 $(FINAL_DIR)/logs/layout_floorplan.log; exit 1)
+	$(MAGICK) $(FINAL_DIR)/floorplan_straps.png -fuzz 6% -fill '#ff9900' -opaque '#7c9630' -fill '#33ddff' -opaque '#532c89' \
+		-fuzz 8% -transparent black -channel A -evaluate multiply 0.5 +channel $(FINAL_DIR)/floorplan_straps_overlay.png
+	$(MAGICK) $(FINAL_DIR)/floorplan_cells.png $(FINAL_DIR)/floorplan_straps_overlay.png -composite -colors 32 -strip doc/layout_floorplan.png
 
-layout-routed: $(PNR_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_STAGE=6_final $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
-		> $(PNR_LOG_DIR)/layout_routed.log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/layout_routed.log; exit 1)
-	$(MAGICK) $(PNR_DIR)/6_final.png -colors 16 -strip doc/layout.png
+layout-routed: $(FINAL_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(FINAL_DIR) PICTURE_STAGE=6_final $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
+		> $(FINAL_DIR)/logs/layout_routed.log 2>&1 || (tail -n 30 $(FINAL_DIR)/logs/layout_routed.log; exit 1)
+	$(MAGICK) $(FINAL_DIR)/6_final.png -colors 16 -strip doc/layout.png

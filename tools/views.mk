@@ -14,10 +14,10 @@ TYPICAL_LIBS := $(foreach lib,$(LIBS),$(if $(findstring _SS_,$(notdir $(lib))),\
 	$(VIEWS_LIB_DIR)/$(subst _SS_,_TT_,$(notdir $(lib))),$(lib)))
 corner_libs = $(if $(filter ff,$(1)),$(FAST_LIBS),$(if $(filter tt,$(1)),$(TYPICAL_LIBS),$(LIBS)))
 
-VIEWS_ENV = $(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
-VIEWS_COMMON_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef tools/views.mk \
+VIEWS_ENV = $(PNR_ENV) PNR_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_COMMON_INPUTS = $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef tools/views.mk \
 	flow/settings.tcl flow/views.tcl
-ABSTRACT_INPUTS = $(VIEWS_COMMON_INPUTS) $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds \
+ABSTRACT_INPUTS = $(VIEWS_COMMON_INPUTS) $(FINAL_DIR)/6_final.v $(FINAL_DIR)/6_final.gds \
 	$(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) flow/scenes.tcl
 ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef .gds _func.sdc _shift.sdc)
 VIEW_FILES = $(ABSTRACT_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
@@ -69,8 +69,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
 
 # CHECK
 # OpenROAD reads the views back and holds them to the final DEF.
-views-check: views $(PNR_DIR)/6_final.def
-	VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(PNR_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" \
+views-check: views $(FINAL_DIR)/6_final.def
+	VIEWS_DIR=$(VIEWS_DIR) PNR_DIR=$(FINAL_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" \
 		$(OPENROAD_EXE) -no_init -exit scripts/check_views.tcl
 
 # CHIP-SIDE CHECK
@@ -90,7 +90,7 @@ define chip_corner
 chip-check-$(1): $(VIEWS_DIR)/$(TOP)_$(1).lib $(CHIP_SIDE_VIEW) $(call chip_cell_libs,$(2)) $(CHIP_TOP_FILES)
 	@mkdir -p $(CHIP_DIR)
 	CHIP_CORNER=$(1) CHIP_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib CHIP_CELL_LIBS="$(call chip_cell_libs,$(2))" \
-		CHIP_CLOCK_REPORT=$(PNR_DIR)/reports/clock_$(3)_func.rpt \
+		CHIP_CLOCK_REPORT=$(FINAL_DIR)/reports/clock_$(3)_func.rpt \
 		CHIP_SIDE_SDC="$$(CHIP_SIDE_SDC)" timeout 600 $$(STA_EXE) -threads $$(CHIP_THREADS) -no_init -exit \
 		tests/chip_top/chip_top.tcl > $(CHIP_DIR)/chip_$(1).log 2>&1; \
 		status=$$$$?; sed -n '/^chip-check: corner/,$$$$p' $(CHIP_DIR)/chip_$(1).log | grep -v '^Warning'; \
