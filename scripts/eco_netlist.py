@@ -217,6 +217,7 @@ class Graph:
                     self.loads[net].append((inst, pin))
         self.memo = {}
         self.values = {}
+        self.leaf_sets = {}
 
     def kind(self, inst):
         return cell_kind(self.cells, self.netlist.insts[inst][0])
@@ -305,6 +306,31 @@ class Graph:
             stack.pop()
         return memo[net]
 
+    def leaf_set(self, net):
+        """Names of the leaves that the net's cone reads."""
+        memo = self.leaf_sets
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                memo[current] = frozenset() if leaf[0] == "const" else frozenset(["|".join(leaf)])
+                stack.pop()
+                continue
+            inst, _ = self.driver[current]
+            master, pins = self.netlist.insts[inst]
+            inputs = [bit for p, bit in pin_bits(pins) if bus_pin(self.cells, master, p) != "output" and bit is not None]
+            waiting = [bit for bit in inputs if bit not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            memo[current] = frozenset().union(*(memo[bit] for bit in inputs))
+            stack.pop()
+        return memo[net]
+
     def cone(self, net):
         """Gates of the cone behind a net, in no particular order."""
         found = []
@@ -372,13 +398,16 @@ def main():
     # CHANGED ENDPOINTS
     old_ends = endpoints(old)
     new_ends = endpoints(new)
-    # Structure differs widely between two syntheses, so cones are compared
-    # by their function on the same random leaf values. A difference found so
-    # is certain. A cone taken as equal by mistake would fail the
-    # equivalence check of the patched netlist.
-    rounds = 8
+    # Structure differs widely between two syntheses, so a cone counts as
+    # changed when it reads other leaves, or when its function differs on
+    # the same random leaf values. Random values alone missed the upper bits
+    # of a counter whose enable had changed, since those differ only when
+    # every lower bit is one. A cone taken as equal by mistake fails the
+    # equivalence check of the final netlist.
+    rounds = 16
     changed = sorted(key for key, net in new_ends.items()
-                     if key not in old_ends or old.value(old_ends[key], rounds) != new.value(net, rounds))
+                     if key not in old_ends or old.leaf_set(old_ends[key]) != new.leaf_set(net)
+                     or old.value(old_ends[key], rounds) != new.value(net, rounds))
     lost = sorted(key for key in old_ends if key not in new_ends)
     if lost:
         raise SystemExit(f"endpoints only in the old synthesis: {lost[:10]}")

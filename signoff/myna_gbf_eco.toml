@@ -14,7 +14,14 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 changes logic on the routed 1.0 database, and must keep its pins, outline and placed cells"
+except = [
+    # gates of the 1.0 cones of u_coef_bank.period_pending and wr_full, which the new cones replace
+    "_38917_", "_58830_", "_58831_", "_58925_",
+    # hold buffers of the 1.0 paths from u_coef_bank.skip_count to u_axi_regs.skip_count_q, which now start at the core copies
+    "hold4731", "hold4757", "hold4781", "hold4784", "hold4789", "hold4791",
+    "hold4794", "hold4804", "hold4812", "hold4818", "hold4821", "hold4872",
+]
+reason = "release 1.1 changes logic on the routed 1.0 database and keeps its ports, pins, outline and placed cells; the cells excepted drove only the 1.0 logic that the change replaces, and were removed"
 
 # MODES
 
