@@ -4,7 +4,10 @@ SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/myna_gbf.toml
+# Release 1.1 is signed off by the ECO's configuration. The release 1.0
+# configuration still judges the flow's own placement in CI.
+CONFIG := signoff/myna_gbf_eco.toml
+CONFIG_BASE := signoff/myna_gbf.toml
 
 .PHONY: all model cases cases-check test ci ci-early signoff signoff-function clean
 
@@ -30,11 +33,11 @@ cases-check:
 
 # SIGN-OFF
 
-signoff-function:
+signoff-function: eco-src
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 ci-early: $(PNR_DIR)/3_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/3_place.def
+	$(SIGNOFF) run $(CONFIG_BASE) --early $(PNR_DIR)/3_place.def
 
 signoff:
 	bash scripts/signoff_steps.sh

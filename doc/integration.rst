@@ -29,7 +29,7 @@ Report source
 
 - The FFT block's report port runs on the divided clock at a quarter of ``clk_core``, in phase with the block's clk_div4.
 - Reports must be at least two clk_div4 cycles apart. A report in the cycle after another is dropped and counted in ``DROP_COUNT``.
-- A symbol's reports must reach the block after that symbol has ended at the slot timing port. The regeneration trigger relies on this.
+- The interface specification (Concurrent requests) gives, for every core cycle of a downlink period end, which end-of-symbol report starts that period's regeneration: the first one captured no more than six core edges before the period end is captured. Since release 1.1 the block gives that outcome in silicon and in its zero-delay simulations alike, so the report source needs no timing margin against the slot timing port.
 - The report with the programmed last PRB index ends a symbol and must be sent for every downlink symbol.
 
 Slot timing

@@ -10,9 +10,9 @@ source scripts/steps.sh
 step model make model
 step cases make cases-check
 step signoff_function make signoff-function
-step reset_four_state make bench-reset-x
+step reset_four_state make eco-bench-reset-x
 
-# LAYOUT THROUGH GLOBAL PLACEMENT
+# RELEASE 1.0 LAYOUT THROUGH GLOBAL PLACEMENT
 step synth make synth
 step floorplan make floorplan
 step place make place
@@ -20,5 +20,9 @@ step equivalence make eq-placed
 step scan_shift make scan-shift
 step early make ci-early
 step floorplan_check make check-floorplan
+
+# RELEASE 1.1 SYNTHESIS
+step eco_synth make eco-synth
+step crossing_list make crossing-list
 
 finish_steps

@@ -1,28 +1,34 @@
 #!/usr/bin/env bash
-# Rebuilds the design to GDS, runs the project's own checks on it, then the sign-off command.
+# Rebuilds release 1.0 to GDS, makes the ECO of release 1.1 on it, runs the
+# project's own checks on the ECO layout, then the sign-off command.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 LOG_DIR=build/signoff_steps
 source scripts/steps.sh
 
-# LAYOUT TO GDS
+# RELEASE 1.0 LAYOUT
 step layout make finish
+step base_check make eco-base-check
+
+# RELEASE 1.1 ECO
+step eco_layout make eco-layout
+step crossing_list make crossing-list
 
 # OWN CHECKS
 step floorplan_check make check-floorplan
 step clock_report make clock-report
 step vt_mix make vt-mix
-step reset_four_state make bench-reset-x
-step bench_saturate make bench-saturate
-step scan_shift_final make scan-shift SCAN_DIR=build/scan/final SCAN_NETLIST=build/pnr/6_final.v SCAN_DEF=build/pnr/6_final.def
+step reset_four_state make eco-bench-reset-x
+step bench_saturate make eco-bench-saturate
+step scan_shift_final make scan-shift SCAN_DIR=build/scan/final SCAN_NETLIST=build/eco/6_final.v SCAN_DEF=build/eco/6_final.def
 step layout_picture make layout-routed
 step layout_floorplan make layout-floorplan
 step views make views views-check
 step chip_check make chip-check
 
 # SIGN-OFF
-step signoff signoff run signoff/myna_gbf.toml ${SIGNOFF_ARGS:-}
+step signoff signoff run signoff/myna_gbf_eco.toml ${SIGNOFF_ARGS:-}
 
 # An open verdict exits 0 too, so the verdict line is checked on its own
 step signoff_verdict grep -q '^SIGNOFF PASS' build/signoff_steps/signoff.log
