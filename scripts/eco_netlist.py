@@ -416,7 +416,15 @@ def main():
         if start.kind(inst) == "register":
             start_registers[register_name(inst)].append(inst)
     new_register_insts = {register_name(inst): inst for inst in new.netlist.insts if new.kind(inst) == "register"}
-    added_registers = sorted(name for name in new_register_insts if name not in start_registers)
+    old_registers = {register_name(inst) for inst in old.netlist.insts if old.kind(inst) == "register"}
+    added_registers = sorted(name for name in new_register_insts if name not in old_registers)
+    for name in sorted(set(new_register_insts) & old_registers):
+        if len(start_registers.get(name, [])) != 1:
+            raise SystemExit(f"register {name} of both syntheses has {len(start_registers.get(name, []))} "
+                             "matches in the start netlist")
+    for name in added_registers:
+        if name in start_registers:
+            raise SystemExit(f"new register {name} is already in the start netlist")
 
     # NEW REGISTERS
     insts = start_netlist.insts
