@@ -104,10 +104,11 @@ eco-layout: eco-synth eco-base-check
 	$(MAKE) --no-print-directory $(ECO_DIR)/6_final.gds
 
 # CHECKS OF THE ECO
-# Equivalence of the final netlist with the changed RTL, and the four-state
-# reset run on the changed sources.
+# Equivalence of the final netlist with the changed RTL. Most of that
+# netlist is the 1.0 synthesis, whose stages guide eqcheck: with the 1.1
+# stages it found no relation between the registers in 13 minutes.
 eco-eq: eco-src
-	$(MAKE) --no-print-directory eq-eco-final RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) --no-print-directory eq-eco-final RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR)
 
 .PHONY: eq-eco-final eco-bench-reset-x eco-bench-saturate
 eq-eco-final: $(LIBS)
