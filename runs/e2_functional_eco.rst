@@ -87,5 +87,5 @@ The stage takes about 40 seconds on 8 threads, the netlist patch about 10 second
 What was not checked
 --------------------
 
-- The equivalence checker of the tools folder, run on the final netlist against the patched RTL (``make eco-eq``), gave no answer within 13 minutes with the 1.1 synthesis stages as hints ("no relation between the registers was found"), and was stopped with the 1.0 stages when attempt 3 was found wrong. The sign-off's own ``equiv`` and ``rtl`` checks judge the final netlist.
+- The equivalence checker of the tools folder, run on the final netlist of attempt 3 against the patched RTL with the 1.1 synthesis stages as hints, gave no answer within 13 minutes ("no relation between the registers was found"). On the final netlist of attempt 4, with the stages of the 1.0 synthesis as hints, it proved the netlist equivalent to the patched RTL in about 5 minutes (``make eco-eq``, exit 0), so that is now a step of ``make signoff``.
 - Clock pins of the new registers are taken from a neighbour's leaf net, so they add 29 sinks to leaves that the tree builder sized without them. The project's clock report on the final layout (run S7) measures the skew that results.

@@ -14,6 +14,7 @@ step base_check make eco-base-check
 # RELEASE 1.1 ECO
 step eco_layout make eco-layout
 step crossing_list make crossing-list
+step eco_equivalence make eco-eq
 
 # OWN CHECKS
 step floorplan_check make check-floorplan
