@@ -373,7 +373,7 @@ The outline is fixed from the first synthesis mapped to scan flops (run S1 and P
 
 At 54% starting utilization the core needs about 14,350 um2. With the 1.5:1 aspect this is 147.85 x 97.20 um (53.9%), on the row and track grid, and the die adds a 2.16 um margin on each side: 152.17 x 101.52 um.
 
-This outline was frozen with the RTL, as 2,738 sites by 360 rows, and a later netlist keeps it. The one RTL change after the freeze added 11.6 um2 of cells, which puts the starting utilization at 54.02%.
+This outline was frozen with the RTL, as 2,738 sites by 360 rows, and a later netlist keeps it. The one RTL change before release 1.0 added 11.6 um2 of cells, which puts the starting utilization at 54.02%. Release 1.1 is an ECO on the routed layout of release 1.0, which keeps every placed cell and adds its new cells in the gaps.
 
 The layout follows the data flow, west to east:
 
@@ -390,4 +390,4 @@ The grid has M1 and M2 rails, straps on M5 (0.12 um at 5.4 um) and M6 (0.288 um 
 Test
 ----
 
-Flops are swapped to the kit's scan flop after the floorplan, and those with an asynchronous clear get a scan mux in front. The two divider flops and the first stages of the reset synchronizers stay out of the chains. After global placement the flops are stitched by location into eight chains, each within one clock domain, in proportion to its flops: five on clk_core, two on clk_div2 and one on clk_div4. The kit's scan flop has only an inverted output, so a chain inverts at each flop, and the scan shift simulation follows each chain's parity.
+Flops are swapped to the kit's scan flop after the floorplan, and those with an asynchronous clear get a scan mux in front. The two divider flops and the first stages of the reset synchronizers stay out of the chains. After global placement the flops are stitched by location into eight chains, each within one clock domain, in proportion to its flops: five on clk_core, two on clk_div2 and one on clk_div4. The kit's scan flop has only an inverted output, so a chain inverts at each flop, and the scan shift simulation follows each chain's parity. The ECO of release 1.1 puts each of its 29 new registers into the chain of the nearest register on its clock, after it, so all of them join clk_core chains.

@@ -176,6 +176,26 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,700
      - SIGNOFF PASS with record, 14 of 14 steps; same layout as S5
+   * - E2
+     - c994046
+     - functional ECO of release 1.1 on the routed 1.0 database, four attempts
+     - flow's own +19.8 ps setup, as 1.0
+     - 0
+     - +12.5 (FF, flow's own)
+     - 0
+     - 0
+     - 
+     - 206 cells added, 16 removed; attempt 3 failed equiv and gate-level runs
+   * - S7
+     - 2fce5bb
+     - make signoff of release 1.1 with --record (ECO layout)
+     - sign-off +29.7 ps setup
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,725
+     - SIGNOFF PASS, 18 of 18 steps; figures recorded in signoff.csv
 
 Records:
 
@@ -193,3 +213,5 @@ Records:
 - T1, the chip-side constraints timed on a small top: ``t1_chip_side_constraints.rst``
 - S4a to S4c and S5, the sign-off runs after the RTL change: ``s4_after_rtl_change.rst``
 - S6, the release run of release 1.0, with the clock reports and the worst-path table: ``s6_release.rst``
+- E2, the functional ECO of release 1.1 and its attempts: ``e2_functional_eco.rst``
+- S7, the sign-off of release 1.1, with the clock reports and figures against S6: ``s7_eco_signoff.rst``

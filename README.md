@@ -4,36 +4,57 @@ Myna-GBF is the guard-band receive filter of one receive antenna in a subband-fu
 
 ![Floorplan of the signed-off layout](doc/layout_floorplan.png)
 
-The picture is the signed-off layout of runs S5 and S6: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
+The picture is the signed-off layout of release 1.1 from run S7: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
 
-**Status: release 1.0, signed off.** Release 1.0 is commit ac48026, tagged `v1.0`. Run S6, `make signoff` from a clean checkout of that commit with an empty build folder, gave SIGNOFF PASS with all 30 applicable checks, the record check included, and all 14 steps passed, the project's own checks among them. Its record is [runs/s6_release.rst](runs/s6_release.rst). The commits after ac48026 add only the record of that run and this status.
+**Status: release 1.1, a functional ECO on the routed layout of release 1.0.** Release 1.0 is commit ac48026, signed off by run S6. Release 1.1 keeps that layout's pins, outline and placed cells, and changes the logic so that no core signal that a divided clock reads changes at a common edge. Run S7 signed it off with SIGNOFF PASS. The release run from a clean checkout is recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures are from run S6 (the same layout as S5). The worst path of every clock pair and interface, with what limits it, is in the [worst-path table](runs/s6_release.rst#worst-paths) of the release record, which `make worst-paths` writes.
+Figures are from run S7. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of the run record, which `make worst-paths` writes.
 
 | Target | Limit | Result |
 |---|---|---|
 | Setup at SS (0.63 V, 100 C), 5% OCV | 888.9 ps, 25 ps uncertainty | +29.7 ps worst over all clocks and modes |
-| Hold at SS and FF, both modes | 8 ps uncertainty | +13.2 ps worst (FF) |
-| Skew within each domain | at most 80 ps | 18.6 ps worst (clk_core, FF) |
-| Skew between clk_core and divided sinks | at most 80 ps | 38.9 ps worst (clk_div4, SS, shift) |
-| Insertion from the clk_core pin | 350 ps core, 420 ps divided | 271.2 ps, 278.6 ps (SS) |
+| Hold at SS and FF, both modes | 8 ps uncertainty | +12.3 ps worst (FF) |
+| Skew within each domain | at most 80 ps | 22.5 ps worst (clk_core, SS) |
+| Skew between clk_core and divided sinks | at most 80 ps | 44.7 ps worst (clk_div4, SS, shift) |
+| Insertion from the clk_core pin | 350 ps core, 420 ps divided | 277.2 ps, 278.8 ps (SS) |
 | Throughput | at most 9.16 core cycles per sample | 9.155 |
 | Sample latency | at most 32 core cycles | 25 |
-| Regeneration | at most 1,024 clk_div2 cycles | 328 (upper bound by polling) |
-| Static IR drop | at most 3% per rail | 2.33% VDD, 2.37% VSS |
+| Regeneration | at most 1,024 clk_div2 cycles | 329 (upper bound by polling) |
+| Static IR drop | at most 3% per rail | 2.37% worst rail |
 | SLVT share | at most 25% of instances | 7.8% |
 | MAC slices | 6 to 9, 8 planned | 8 |
-| Instances | about 50,000 | 36,961 cells and 13 SRAMs, plus 2,117 taps |
+| Instances | about 50,000 | 37,151 cells and 13 SRAMs, plus 2,117 taps |
 | Outline (`die_area_um2` goal) | at most 15,450 um2 | 15,449 um2, 152.17 x 101.52 um |
-| Starting utilization | 54% | 54.02% |
 | Signals on M7 and below, M8 and M9 power only | | as limited |
 | DRC, LVS | as a stock block | pass (see below) |
 
-Power at the typical corner on the workload run is 76.5 mW, with the SRAM powers of the specification. The instance count falls short of the planned 50,000 because eight slices, the most that the shape memory allows, synthesize to 31,224 cells. Paths through the SRAMs rest on their typical-only timing views and are estimates.
+Power at the typical corner on the workload run is 76.6 mW, with the SRAM powers of the specification. The instance count falls short of the planned 50,000 because eight slices, the most that the shape memory allows, synthesize to about 31,400 cells. Paths through the SRAMs rest on their typical-only timing views and are estimates.
 
-## Release 1.0
+## Release 1.1
+
+### What changed and why
+
+A zero-delay simulation makes the divided clocks from the divider flops, so it gives a divided-clock register the new value of a core register that changes at a common edge, where the silicon gives the old one. In release 1.0 the downlink period flag, the write channel's full flag, the regenerator's end-of-run flag and the status fields that the registers read could change at such an edge, so the RTL did not act the same in simulation and in silicon there. The specification now lists every signal that a faster clock launches and a slower clock captures (section Crossings to slower clocks, checked against the synthesized netlist by `make crossing-list`), and the interface states the outcome at each of these edges.
+
+Two directed runs, `period_end` and `status_edge`, step a downlink period end around an end-of-symbol report and a core event around a register read over every core cycle. On the release 1.0 RTL they failed at D + 7 and at R - 4 and R - 3 ([tb/README.rst](tb/README.rst), section Release 1.1 runs). That failure is the reason for the RTL change: the period flag is set only off clk_div4 edges, the full flag changes only off clk_div2 edges, and the registers and the regenerator read core copies of the status that change only off clk_div2 edges. A STATUS or SKIP_COUNT read now shows a core event one core edge later than release 1.0 did in silicon. Every other outcome in silicon is that of release 1.0. The integration notes no longer put a timing condition on the report source.
+
+### How it was made
+
+The RTL, the bench and the flow of release 1.0 stay as they were, so that make rebuilds the 1.0 database, and the change is a patch in [eco/](eco). `make eco-layout` applies the patches to a copy of the sources, synthesizes the copy, and copies the fan-in cones of the 152 endpoints whose function or inputs changed into the 1.0 final netlist, with leaves taken by register name. The router then brings the 1.0 database to that netlist, keeping every cell that still serves. It places only the new cells, with every start cell locked, clocks and stitches the 29 new registers, repairs the new paths, routes what changed and fills. Run E2 records the four attempts.
+
+| ECO figure (sign-off's frozen check) | Value |
+|---|---|
+| cells_added | 206 (29 registers, their scan muxes and ties, the copied gates, 49 repair buffers) |
+| cells_removed | 16 (four 1.0 gates of the changed flags, twelve hold buffers of the old status paths) |
+| cells_resized | 0 |
+| cells_moved | 0 |
+| nets_rerouted | 357 |
+
+### What the chip takes again, and what stays
+
+The chip must take the new netlist, SPEF, GDS and timing models (`make views`, from the ECO layout). The pins, the pin order and the outline stay as in release 1.0, and so do the LEF abstract's size and pins, as the sign-off's frozen check shows. The constraints, the chip-side constraints and the integration notes stay, but for the dropped condition on report timing.
 
 ### Delivered
 
@@ -41,7 +62,7 @@ Every item is built from the committed files. `make views` writes the hand-off s
 
 | Item | File | Make target |
 |---|---|---|
-| GDS | `build/views/myna_gbf.gds` (also `build/pnr/6_final.gds`) | `make views` (`make finish`) |
+| GDS | `build/views/myna_gbf.gds` (also `build/eco/6_final.gds`) | `make views` (`make eco-layout`) |
 | Netlist | `build/views/myna_gbf.v` | `make views` |
 | Constraints, functional mode | `build/views/myna_gbf_func.sdc` (source: `constraints/myna_gbf_func.sdc`) | `make views` |
 | Constraints, scan shift mode | `build/views/myna_gbf_shift.sdc` (source: `constraints/myna_gbf_shift.sdc`) | `make views` |
@@ -50,30 +71,29 @@ Every item is built from the committed files. `make views` writes the hand-off s
 | Timing models at SS, TT and FF | `build/views/myna_gbf_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, checked by `make views-check` |
 | Parasitics | `build/views/myna_gbf.spef` | `make views` |
 
-The [integration notes](doc/integration.rst) say what the chip must provide, and how the chip-side constraints are read with the timing models.
+The [integration notes](doc/integration.rst) say what the chip must provide, and how the chip-side constraints are read with the timing models. Release 1.0's layout is `build/pnr/6_final.*`, and `make views FINAL_DIR=build/pnr` writes its views.
 
 ### Signed off
 
-The block is signed off at full size in both modes (`func`, `shift`) by the `signoff` command with the specification's limits: function (bench on the RTL and the routed netlist, coverage, mutants), equivalence, crossings, setup and hold at SS and FF with extracted parasitics, slew, load and fanout, clocks, placement, routing, the power grid and its static drop, DRC and LVS, and the outline goal. The project's own checks passed in the same run: floorplan and scan rules, clock skew and insertion at SS and FF in both modes, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains of the routed netlist, the hand-off views and their check, and the chip-side constraints on a small top (run T1).
+Release 1.1 is signed off at full size in both modes (`func`, `shift`) by the `signoff` command with the specification's limits and the configuration `signoff/myna_gbf_eco.toml`: function (bench on the patched RTL and on the routed netlist, coverage, mutants), equivalence with the new synthesis, the frozen check against the 1.0 final layout (ports, pins, pin order, outline, placement), crossings, setup and hold at SS and FF with extracted parasitics, slew, load and fanout, clocks, placement, routing, the power grid and its static drop, DRC and LVS, and the outline goal. The project's own checks passed in the same run: the base check against release 1.0, the crossing table, the equivalence checker's proof of the final netlist against the patched RTL, floorplan and scan rules, clock skew and insertion at SS and FF in both modes, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains of the routed netlist (the new registers in chain 4), the hand-off views and their check, the chip-side constraints on a small top, and the worst-path table.
 
 ### Open, or resting on estimates
 
 - The SRAMs have typical-only timing views. Paths through them carry a doubled derate and are estimates, and so is the power and static drop that they draw.
 - The SRAMs have no layout. DRC and LVS take them as their LEF abstracts, and ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins and extracts no device.
-- The DRC deck ran on 36 of the die's 176 windows, as sign-off chose them. Sign-off does not judge 23,195 markers in rules that stock blocks also break.
-- The FF hold margin is 13.2 ps. A block's hold reads 4 to 6 ps worse inside the chip's flat timing, which this margin covers with little to spare.
+- The DRC deck ran on 36 of the die's 176 windows, as sign-off chose them. Sign-off does not judge 23,395 markers in rules that stock blocks also break.
+- The FF hold margin is 12.3 ps. A block's hold reads 4 to 6 ps worse inside the chip's flat timing, which this margin covers with little to spare.
 - The static drop is 2.37% of the 3% limit, with ideal supplies on the 14 M9 straps of each rail. The chip's grid adds its own drop.
 - The timing models have `clk_core` as their only clock, and the divided-clock ports rely on the chip-side constraints. The model writer cannot carry a clock made inside the block (run T1).
-- The testbench's own list of what it does not check (for example `shadow_complete` after a lone `rst_div2_n` that stops a regeneration before its first write, and the newer directed runs at 6 and 7 slices) is in [tb/README.rst](tb/README.rst), under Not checked.
+- The new registers take the leaf nets of their neighbours, so clk_core's skew within the domain rose from 17.7 to 22.5 ps, still within the 80 ps limit.
+- The testbench's own list of what it does not check (for example the status copies of `shadow_complete`, `phase_error` and `parity_error`, the write channel's full flag and the regenerator's end-of-run flag are not stepped against a read or a drain) is in [tb/README.rst](tb/README.rst), under Not checked.
 - Three mutants survive. None changes behaviour that the specification defines; [tb/README.rst](tb/README.rst) gives the reasoning for each.
-- A zero-delay simulation gives a divided-clock register the new value of a core register that changes at a common edge, where the silicon gives the old one. The RTL keeps its handshakes off those edges (the write channel, the status copies, and since release 1.0 the slot boundary), but the downlink period flag reaches the averager as a level, so a report within one clk_div4 cycle of a period end can be taken differently in simulation and in silicon. The integration notes require reports to arrive after their symbol has ended.
 - The lock's `cells = 100000` is the plan's size, twice the requirements' "about 50,000 instances". Nothing fails under it, so it is not a pending row.
 - The skew and insertion targets and the SLVT cap are not in the locked limits. The project's own clock report and Vt check measure them.
-- The worst-path table times the port paths against the reference pin that the flow's timer picks, which can differ from the sign-off's by up to 39 ps. Paths between registers agree with the sign-off within a few picoseconds.
 
 ## RTL freeze
 
-The RTL was frozen with the outline: the die is 152.17 um wide and 101.52 um high (core 147.85 x 97.20 um, 2,738 sites by 360 rows). It changed once after the freeze, with a failing test as its reason: the bench's `config_copy` run showed that a slot boundary captured in the last core cycle of a clk_div4 cycle did not reach the averager in simulation (run S4, commit 41fea71). Synthesis now gives 31,224 standard cells with 4,764 um2 of cell area and 2,378 um2 of SRAMs, and the outline stayed as frozen.
+The RTL was frozen with the outline: the die is 152.17 um wide and 101.52 um high (core 147.85 x 97.20 um, 2,738 sites by 360 rows). It changed once before release 1.0, with a failing test as its reason (run S4, commit 41fea71), and once as the ECO of release 1.1, again with failing tests as its reason. The ECO's synthesis gives 31,428 standard cells with 4,798 um2 of cell area and 2,378 um2 of SRAMs.
 
 Records of every run that decided something are in [runs/](runs/README.rst).
 
@@ -94,10 +114,10 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's unit checks, checks the committed test cases against their generator, runs sign-off's lock, design, bench, mutant and coverage checks, the four-state reset run, synthesizes, places, proves the placed netlist equal to the RTL, flushes every scan chain in simulation, runs the early sign-off on the placed design, and checks the floorplan. It ends with a line `N passed, M failed`.
+It runs the model's unit checks, checks the committed test cases against their generator, runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the patched sources of release 1.1, synthesizes release 1.0, places it, proves the placed netlist equal to the RTL, flushes every scan chain in simulation, runs the early sign-off on the placed design, checks the floorplan, synthesizes release 1.1 and checks the crossing table. It ends with a line `N passed, M failed`.
 
-`make signoff` rebuilds the design to GDS, runs the project's own checks (floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift through every chain of the routed netlist, pictures, views and their check, chip-side constraints), then the whole sign-off run, checks its verdict line and writes the worst-path table. It takes about 25 minutes on 15 cores.
+`make signoff` rebuilds release 1.0 to GDS, checks it against the release commit and the release run's DEF, makes the ECO of release 1.1, runs the project's own checks (crossing table, equivalence of the ECO's netlist with the patched RTL, floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift through every chain of the routed netlist, pictures, views and their check, chip-side constraints), then the whole sign-off run, checks its verdict line and writes the worst-path table. It needs the repository's history, since the base check reads the release commit. It takes about 25 minutes on 15 cores.
 
-Other targets: `make bench` (every bench run), `make bench-saturate`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` (GDS), `make views`, `make chip-check`, `make clock-report`, `make worst-paths`, `make layout-floorplan` and `make layout-routed`.
+Other targets: `make bench` (every bench run of release 1.0), `make eco-bench` (release 1.1), `make eco-synth`, `make eco-layout`, `make eco-base-check`, `make crossing-list`, `make bench-saturate`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` (release 1.0 GDS), `make views`, `make chip-check`, `make clock-report`, `make worst-paths`, `make layout-floorplan` and `make layout-routed`.
 
 `build/` holds all results and is not committed.
