@@ -1,7 +1,8 @@
 # TOOLS
 # laypnr runs the layout stages (OpenROAD's commands and Tcl). OpenROAD
-# itself only draws the pictures, from a DEF, since it cannot read the
-# databases that laypnr writes, and ImageMagick shrinks them.
+# itself draws the pictures and times the worst-path table, both from a DEF,
+# since it cannot read the databases that laypnr writes, and ImageMagick
+# shrinks the pictures.
 PNR_EXE ?= laypnr
 OPENROAD_EXE ?= openroad
 MAGICK ?= magick
@@ -155,22 +156,39 @@ clock-report: $(FINAL_DIR)/6_final.odb
 # one session for each corner and mode. The sign-off parasitics are read,
 # because the flow's own SPEF puts the worst setup slack 6 ps below the
 # sign-off figure. The target does not rebuild the layout, since those
-# parasitics belong to the layout that the sign-off saw.
+# parasitics belong to the layout that the sign-off saw. OpenROAD times the
+# final DEF, because laypnr's timer gave some cells more delay than the
+# sign-off timer for the same slew and load and so missed its slacks by up
+# to 16 ps.
 WORST_PATHS_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
 WORST_PATHS_SESSIONS := slow_func slow_shift fast_func fast_shift
 
+# OpenSTA leaves out the unconditional CLK-to-GCLK arc of a clock gate, the
+# only one that carries the rising edge, once a conditional arc of the same
+# pins holds. In shift mode scan_en is high, so the enabled arc's condition
+# holds and only 827 of the 6227 registers got the rising clock. The table
+# reads copies of the SEQ files without that condition.
+WORST_PATHS_LIB_DIR := $(abspath $(BUILD))/timing/lib
+worst_paths_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(WORST_PATHS_LIB_DIR)/$(notdir $(lib)),$(lib)))
+WORST_PATHS_LIBS := $(call worst_paths_libs,$(LIBS))
+WORST_PATHS_FAST_LIBS := $(call worst_paths_libs,$(FAST_LIBS))
+
+$(WORST_PATHS_LIB_DIR)/%.lib: $(LIB_COPY_DIR)/%.lib scripts/clock_gate_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/clock_gate_liberty.py $< $@
+
 .PHONY: worst-paths
-worst-paths:
+worst-paths: $(WORST_PATHS_LIBS) $(WORST_PATHS_FAST_LIBS)
 	@mkdir -p $(FINAL_DIR)/reports
 	@rm -f $(FINAL_DIR)/reports/worst_paths.rst
 	@status=0; for session in $(WORST_PATHS_SESSIONS); do \
 		corner=$${session%_*}; mode=$${session#*_}; \
-		libs="$(LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/SS.spef; \
-		if [ $$corner = fast ]; then libs="$(FAST_LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/FF.spef; fi; \
+		libs="$(WORST_PATHS_LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/SS.spef; \
+		if [ $$corner = fast ]; then libs="$(WORST_PATHS_FAST_LIBS)"; spef=$(WORST_PATHS_SPEF_DIR)/FF.spef; fi; \
 		base=$(FINAL_DIR)/reports/worst_paths_$$session; rm -f $$base.txt $$base.tsv; \
-		$(PNR_ENV) PNR_LIBS="$$libs" WORST_PATHS_DB=$(FINAL_DIR)/6_final.odb WORST_PATHS_SPEF=$$spef \
+		$(PNR_ENV) PNR_LIBS="$$libs" WORST_PATHS_DEF=$(FINAL_DIR)/6_final.def WORST_PATHS_SPEF=$$spef \
 			WORST_PATHS_CORNER=$$corner WORST_PATHS_MODE=$$mode WORST_PATHS_FILE=$$base.txt \
-			$(PNR_EXE) -exit scripts/worst_paths.tcl > $$base.log 2>&1 \
+			$(OPENROAD_EXE) -no_splash -exit scripts/worst_paths.tcl > $$base.log 2>&1 \
 			|| { tail -n 20 $$base.log; status=1; }; \
 	done; \
 	$(PYTHON) scripts/worst_paths_table.py $(FINAL_DIR)/reports/worst_paths.rst \
