@@ -83,7 +83,7 @@ Figures against S6
    * - Hold slack, FF
      - +13.2 ps
      - +12.3 ps
-     - a new path from a status copy; the ECO repairs hold below 5 ps only, so that it leaves the start's paths alone
+     - the worst hold path is a 1.0 scan path in the coefficient bank (``write_word[3]`` to ``hold_setting[1]/SI``). Its capture clock leaf now also drives nine of the new registers, so the capture clock comes later (skew +25.4 ps). The ECO repairs hold below 5 ps only, so that it leaves the start's paths alone
    * - Skew within a domain, worst
      - 18.6 ps (clk_core, FF); clk_core at SS 17.7 ps
      - 22.5 ps (clk_core, SS)

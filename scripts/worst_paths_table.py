@@ -59,8 +59,10 @@ def main():
            "by SRAM access where an SRAM is in the path, and otherwise by logic depth, which means a path too "
            "short to cover the hold time on its own.",
            "",
-           "Port paths count from the reference pin that the constraints choose in this timer, which can be "
-           "another pin than the sign-off's, so their slacks can differ from the sign-off's.",
+           "Port delays count from the reference register that the constraints choose as they are read. "
+           "Each session runs in the same timer as sign-off and reads the final DEF, the Liberty of its corner, "
+           "the sign-off parasitics and the constraints in the same order, so the constraints choose the same "
+           "register and each slack is the sign-off slack of the same start and end.",
            "",
            ".. list-table::",
            "   :header-rows: 1",
