@@ -10,7 +10,7 @@ The picture is the signed-off layout of release 1.1 from run S7: the outline, th
 
 ## Targets and results
 
-Figures are from run S7. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of the run record, which `make worst-paths` writes.
+Figures are from run S7. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of the release run's record, which `make worst-paths` writes in the sign-off's own timer, so that every row equals the sign-off slack of the same path.
 
 | Target | Limit | Result |
 |---|---|---|
