@@ -215,3 +215,4 @@ Records:
 - S6, the release run of release 1.0, with the clock reports and the worst-path table: ``s6_release.rst``
 - E2, the functional ECO of release 1.1 and its attempts: ``e2_functional_eco.rst``
 - S7, the sign-off of release 1.1, with the clock reports and figures against S6: ``s7_eco_signoff.rst``
+- K3, the checks of release 1.1 seen to fail: ``k3_checks_seen_to_fail.rst``
