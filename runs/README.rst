@@ -196,6 +196,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,725
      - SIGNOFF PASS, 18 of 18 steps; figures recorded in signoff.csv
+   * - S8
+     - de81cd9
+     - release run of release 1.1, clean checkout, empty build folder
+     - sign-off +29.7 ps setup
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,725
+     - SIGNOFF PASS with record, 18 of 18 steps; same ECO layout as S7
 
 Records:
 
@@ -216,3 +226,4 @@ Records:
 - E2, the functional ECO of release 1.1 and its attempts: ``e2_functional_eco.rst``
 - S7, the sign-off of release 1.1, with the clock reports and figures against S6: ``s7_eco_signoff.rst``
 - K3, the checks of release 1.1 seen to fail: ``k3_checks_seen_to_fail.rst``
+- S8, the release run of release 1.1, with the clock reports and the worst-path table: ``s8_release_1_1.rst``

@@ -4,13 +4,13 @@ Myna-GBF is the guard-band receive filter of one receive antenna in a subband-fu
 
 ![Floorplan of the signed-off layout](doc/layout_floorplan.png)
 
-The picture is the signed-off layout of release 1.1 from run S7: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
+The picture is the signed-off layout of release 1.1 from runs S7 and S8: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
 
-**Status: release 1.1, a functional ECO on the routed layout of release 1.0.** Release 1.0 is commit ac48026, signed off by run S6. Release 1.1 keeps that layout's pins, outline and placed cells, and changes the logic so that no core signal that a divided clock reads changes at a common edge. Run S7 signed it off with SIGNOFF PASS. The release run from a clean checkout is recorded in [runs/](runs/README.rst).
+**Status: release 1.1, signed off.** Release 1.1 is commit de81cd9, a functional ECO on the routed layout of release 1.0 (commit ac48026, signed off by run S6). It keeps that layout's pins, outline and placed cells, and changes the logic so that no core signal that a divided clock reads changes at a common edge. Run S8, `make signoff` from a clean checkout of de81cd9 with an empty build folder, rebuilt release 1.0 to the byte, made the ECO and gave SIGNOFF PASS with all 31 applicable checks, the frozen and record checks included, and all 18 steps passed. Its record is [runs/s8_release_1_1.rst](runs/s8_release_1_1.rst). The commits after de81cd9 add only run records and this status.
 
 ## Targets and results
 
-Figures are from run S7. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of the release run's record, which `make worst-paths` writes in the sign-off's own timer, so that every row equals the sign-off slack of the same path.
+Figures are from runs S7 and S8, which made the same layout. The worst path of every clock pair and interface, with what limits it, is in the [worst-path table](runs/s8_release_1_1.rst#worst-paths) of the release run's record, which `make worst-paths` writes in the sign-off's own timer, so that every row equals the sign-off slack of the same path.
 
 | Target | Limit | Result |
 |---|---|---|
