@@ -10,7 +10,7 @@ The picture is the signed-off layout of release 1.1 from runs S7 and S8: the out
 
 ## Targets and results
 
-Figures are from runs S7 and S8, which made the same layout. The worst path of every clock pair and interface, with what limits it, is in the [worst-path table](runs/s8_release_1_1.rst#worst-paths) of the release run's record, which `make worst-paths` writes in the sign-off's own timer, so that every row equals the sign-off slack of the same path.
+Figures are from runs S7 and S8, which made the same layout. The worst path of every clock pair and interface, with what limits it, is in the [worst-path table](runs/s8_release_1_1.rst#worst-paths) of the release run's record, which `make worst-paths` writes in the sign-off's own timer. On the 1.0 layout all 44 rows agreed with the sign-off's slacks within 0.01 ps, and on release 1.1 the table's worst setup and hold equal the sign-off's.
 
 | Target | Limit | Result |
 |---|---|---|
