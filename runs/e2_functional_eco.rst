@@ -66,7 +66,7 @@ Figures
      - 0
    * - nets_rerouted (sign-off)
      - 355
-     - see S7
+     - 357
    * - Repair rounds
      - 1 (5 slew buffers, 38 hold buffers)
      - 1 (5 slew buffers, 44 hold buffers)
@@ -81,6 +81,8 @@ Figures
      - +12.5 ps
 
 The netlist update keeps a cell of the start wherever it serves the new netlist unchanged, so the 399 gates copied became 206 new cells, new registers, scan muxes, ties and repair buffers included. The 16 removed cells are the 1.0 gates of ``period_pending`` and ``wr_full`` (4) and the hold buffers of the 1.0 paths from ``skip_count`` to the register block's status copy (12). The sign-off configuration names each under ``[frozen] except``.
+
+The netlist update of attempt 4 changed the pins of 230 nets, and the repair added 49 buffers with their nets. The sign-off counts 357 nets whose wires differ from the start's: besides those, the detailed router moved the wires of neighbours where it needed their tracks, which the stage cannot forbid.
 
 The stage takes about 40 seconds on 8 threads, the netlist patch about 10 seconds.
 
