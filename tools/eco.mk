@@ -122,15 +122,16 @@ eco-bench-reset-x: eco-src
 # synthesized netlist, held to the specification's crossing table.
 CROSSING_NETLIST ?= $(ECO_SYNTH_NETLIST)
 CROSSING_SPEC ?= doc/specification.rst
+CROSSING_DIR ?= $(ECO_DIR)
 
 .PHONY: crossing-list
 crossing-list: $(LIBS)
-	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
-	SYNTH_NETLIST=$(CROSSING_NETLIST) PNR_LIBS="$(LIBS)" CROSSING_LIST_FILE=$(ECO_DIR)/reports/crossings.tsv \
-		$(PNR_EXE) -exit scripts/crossing_list.tcl > $(ECO_DIR)/logs/crossing_list.log 2>&1 \
-		|| (tail -n 20 $(ECO_DIR)/logs/crossing_list.log; exit 1)
-	grep 'register pairs' $(ECO_DIR)/logs/crossing_list.log
-	$(PYTHON) scripts/crossing_table.py $(ECO_DIR)/reports/crossings.tsv --spec $(CROSSING_SPEC)
+	@mkdir -p $(CROSSING_DIR)/reports $(CROSSING_DIR)/logs
+	SYNTH_NETLIST=$(CROSSING_NETLIST) PNR_LIBS="$(LIBS)" CROSSING_LIST_FILE=$(CROSSING_DIR)/reports/crossings.tsv \
+		$(PNR_EXE) -exit scripts/crossing_list.tcl > $(CROSSING_DIR)/logs/crossing_list.log 2>&1 \
+		|| (tail -n 20 $(CROSSING_DIR)/logs/crossing_list.log; exit 1)
+	grep 'register pairs' $(CROSSING_DIR)/logs/crossing_list.log
+	$(PYTHON) scripts/crossing_table.py $(CROSSING_DIR)/reports/crossings.tsv --spec $(CROSSING_SPEC)
 
 eco-bench-saturate: eco-src
 	$(MAKE) --no-print-directory bench-saturate DESIGN_JSON=$(ECO_DESIGN_JSON) BENCH_DIR=$(ECO_DIR)/tb

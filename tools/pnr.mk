@@ -8,6 +8,9 @@ OPENROAD_EXE ?= openroad
 MAGICK ?= magick
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_DIR ?= $(BUILD)/pnr
+# The layout scripts: flow/ for releases 1.0 and 1.1, a patched copy for the
+# speed grade (tools/grade.mk)
+FLOW_DIR ?= flow
 PNR_LOG_DIR := $(PNR_DIR)/logs
 
 # The checks of the final layout read FINAL_DIR: the ECO of release 1.1 by
@@ -21,7 +24,7 @@ PNR_SHIFT_SDC ?= constraints/$(TOP)_shift.sdc
 FAST_LIBS := $(subst _SS_,_FF_,$(LIBS))
 
 # Environment of every layout stage
-PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+PNR_ENV = PNR_DIR=$(PNR_DIR) FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	SDC_FUNC=$(PNR_SDC) SDC_SHIFT=$(PNR_SHIFT_SDC) PNR_LIBS="$(LIBS)" PNR_FAST_LIBS="$(FAST_LIBS)" \
 	PLACE_HOOK=tools/place_hook.tcl PLACE_REPORT_HOOK=tools/place_report.tcl \
 	CTS_HOOK=tools/cts_hook.tcl CTS_REPORT_HOOK=tools/cts_report.tcl \
@@ -30,14 +33,14 @@ PNR_ENV = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 # The stages use inputs_checksum of the synthesis include.
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PNR_SDC) $(LIBS) tools/pnr.mk \
-	flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-LAYOUT_INPUTS = $(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) tools/pnr.mk flow/settings.tcl flow/scenes.tcl
-CTS_INPUTS = $(PNR_DIR)/3_place.odb $(LAYOUT_INPUTS) flow/cts.tcl tools/cts_hook.tcl tools/cts_report.tcl
-ROUTE_INPUTS = $(PNR_DIR)/4_cts.odb $(LAYOUT_INPUTS) flow/route.tcl tools/route_report.tcl
-ECO_INPUTS = $(PNR_DIR)/5_route.odb $(LAYOUT_INPUTS) flow/eco.tcl
-FINISH_INPUTS = $(PNR_DIR)/5_eco.odb $(LAYOUT_INPUTS) flow/finish.tcl
+	$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl
+LAYOUT_INPUTS = $(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) tools/pnr.mk $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scenes.tcl
+CTS_INPUTS = $(PNR_DIR)/3_place.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/cts.tcl tools/cts_hook.tcl tools/cts_report.tcl
+ROUTE_INPUTS = $(PNR_DIR)/4_cts.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/route.tcl tools/route_report.tcl
+ECO_INPUTS = $(PNR_DIR)/5_route.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/eco.tcl
+FINISH_INPUTS = $(PNR_DIR)/5_eco.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/finish.tcl
 PLACE_INPUTS = $(PNR_DIR)/2_floorplan.odb $(PNR_SDC) $(LIBS) tools/pnr.mk \
-	tools/place_hook.tcl tools/place_report.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+	tools/place_hook.tcl tools/place_report.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
 
 .PHONY: floorplan place cts route eco finish check-floorplan clock-report vt-mix layout-picture layout-floorplan layout-routed FORCE
 
@@ -52,7 +55,7 @@ $(PNR_DIR)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	@mkdir -p $(PNR_LOG_DIR)
-	$(PNR_ENV) $(PNR_EXE) -exit flow/floorplan.tcl > $(PNR_LOG_DIR)/2_floorplan.log 2>&1 \
+	$(PNR_ENV) $(PNR_EXE) -exit $(FLOW_DIR)/floorplan.tcl > $(PNR_LOG_DIR)/2_floorplan.log 2>&1 \
 		|| (tail -n 30 $(PNR_LOG_DIR)/2_floorplan.log; exit 1)
 	grep -E 'starting area|scan swap|port registers' $(PNR_LOG_DIR)/2_floorplan.log
 
@@ -65,7 +68,7 @@ $(PNR_DIR)/place.inputs: $(PLACE_INPUTS) FORCE
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.inputs
 	@mkdir -p $(PNR_LOG_DIR)
-	$(PNR_ENV) $(PNR_EXE) -exit flow/place.tcl > $(PNR_LOG_DIR)/3_place.log 2>&1 \
+	$(PNR_ENV) $(PNR_EXE) -exit $(FLOW_DIR)/place.tcl > $(PNR_LOG_DIR)/3_place.log 2>&1 \
 		|| (tail -n 30 $(PNR_LOG_DIR)/3_place.log; exit 1)
 	cat $(PNR_DIR)/reports/3_place_timing.rpt
 
@@ -80,7 +83,7 @@ $(PNR_DIR)/cts.inputs: $(CTS_INPUTS) FORCE
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.inputs
 	@mkdir -p $(PNR_LOG_DIR)
-	$(PNR_ENV) $(PNR_EXE) -exit flow/cts.tcl > $(PNR_LOG_DIR)/4_cts.log 2>&1 \
+	$(PNR_ENV) $(PNR_EXE) -exit $(FLOW_DIR)/cts.tcl > $(PNR_LOG_DIR)/4_cts.log 2>&1 \
 		|| (tail -n 30 $(PNR_LOG_DIR)/4_cts.log; exit 1)
 	cat $(PNR_DIR)/reports/4_cts_timing.rpt
 
@@ -93,7 +96,7 @@ $(PNR_DIR)/route.inputs: $(ROUTE_INPUTS) FORCE
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.inputs
 	@mkdir -p $(PNR_LOG_DIR)
-	$(PNR_ENV) $(PNR_EXE) -exit flow/route.tcl > $(PNR_LOG_DIR)/5_route.log 2>&1 \
+	$(PNR_ENV) $(PNR_EXE) -exit $(FLOW_DIR)/route.tcl > $(PNR_LOG_DIR)/5_route.log 2>&1 \
 		|| (tail -n 30 $(PNR_LOG_DIR)/5_route.log; exit 1)
 	cat $(PNR_DIR)/reports/5_route_timing.rpt
 
@@ -107,7 +110,7 @@ $(PNR_DIR)/eco.inputs: $(ECO_INPUTS) FORCE
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.inputs
 	@mkdir -p $(PNR_LOG_DIR)
-	$(PNR_ENV) $(PNR_EXE) -exit flow/eco.tcl > $(PNR_LOG_DIR)/5_eco.log 2>&1 \
+	$(PNR_ENV) $(PNR_EXE) -exit $(FLOW_DIR)/eco.tcl > $(PNR_LOG_DIR)/5_eco.log 2>&1 \
 		|| (tail -n 30 $(PNR_LOG_DIR)/5_eco.log; exit 1)
 	grep -E '^eco: ' $(PNR_LOG_DIR)/5_eco.log
 	cat $(PNR_DIR)/reports/5_eco_timing.rpt
@@ -122,14 +125,14 @@ $(PNR_DIR)/finish.inputs: $(FINISH_INPUTS) FORCE
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.inputs
 	@mkdir -p $(PNR_LOG_DIR)
-	$(PNR_ENV) $(PNR_EXE) -exit flow/finish.tcl > $(PNR_LOG_DIR)/6_final.log 2>&1 \
+	$(PNR_ENV) $(PNR_EXE) -exit $(FLOW_DIR)/finish.tcl > $(PNR_LOG_DIR)/6_final.log 2>&1 \
 		|| (tail -n 30 $(PNR_LOG_DIR)/6_final.log; exit 1)
 	cat $(PNR_DIR)/reports/6_final_timing.rpt
 
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/stream_gds.py
-	$(KLAYOUT_PYTHON) flow/stream_gds.py $(PNR_DIR)/6_final.def $@ > $(PNR_LOG_DIR)/6_final_gds.log 2>&1 \
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(FLOW_DIR)/stream_gds.py
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream_gds.py $(PNR_DIR)/6_final.def $@ > $(PNR_LOG_DIR)/6_final_gds.log 2>&1 \
 		|| (tail -n 30 $(PNR_LOG_DIR)/6_final_gds.log; rm -f $@; exit 1)
 	tail -n 3 $(PNR_LOG_DIR)/6_final_gds.log
 
@@ -195,8 +198,17 @@ worst-paths: $(WORST_PATHS_LIBS) $(WORST_PATHS_FAST_LIBS)
 		$(foreach session,$(WORST_PATHS_SESSIONS),$(FINAL_DIR)/reports/worst_paths_$(session).tsv) || status=1; \
 	cat $(FINAL_DIR)/reports/worst_paths.rst; exit $$status
 
+# Spare cells by kind, and the largest distance from the core to each kind
+.PHONY: spare-report
+spare-report: $(FINAL_DIR)/6_final.odb
+	$(PNR_ENV) SPARE_REPORT_DB=$(FINAL_DIR)/6_final.odb SPARE_REPORT_FILE=$(FINAL_DIR)/reports/spares.rpt \
+		$(PNR_EXE) -exit scripts/spare_report.tcl
+
 vt-mix: $(FINAL_DIR)/6_final.odb
 	$(PNR_ENV) VT_MIX_DB=$(FINAL_DIR)/6_final.odb $(PNR_EXE) -exit scripts/vt_mix.tcl
+
+LAYOUT_PICTURE ?= doc/layout.png
+FLOORPLAN_PICTURE ?= doc/layout_floorplan.png
 
 # The picture is cut to 16 colours so that it stays small enough for the
 # README.
@@ -213,9 +225,9 @@ layout-floorplan: $(FINAL_DIR)/6_final.def
 		> $(FINAL_DIR)/logs/layout_floorplan.log 2>&1 || (tail -n 30 $(FINAL_DIR)/logs/layout_floorplan.log; exit 1)
 	$(MAGICK) $(FINAL_DIR)/floorplan_straps.png -fuzz 6% -fill '#ff9900' -opaque '#7c9630' -fill '#33ddff' -opaque '#532c89' \
 		-fuzz 8% -transparent black -channel A -evaluate multiply 0.5 +channel $(FINAL_DIR)/floorplan_straps_overlay.png
-	$(MAGICK) $(FINAL_DIR)/floorplan_cells.png $(FINAL_DIR)/floorplan_straps_overlay.png -composite -colors 32 -strip doc/layout_floorplan.png
+	$(MAGICK) $(FINAL_DIR)/floorplan_cells.png $(FINAL_DIR)/floorplan_straps_overlay.png -composite -colors 32 -strip $(FLOORPLAN_PICTURE)
 
 layout-routed: $(FINAL_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(FINAL_DIR) PICTURE_STAGE=6_final $(OPENROAD_EXE) -exit scripts/layout_picture.tcl \
 		> $(FINAL_DIR)/logs/layout_routed.log 2>&1 || (tail -n 30 $(FINAL_DIR)/logs/layout_routed.log; exit 1)
-	$(MAGICK) $(FINAL_DIR)/6_final.png -colors 16 -strip doc/layout.png
+	$(MAGICK) $(FINAL_DIR)/6_final.png -colors 16 -strip $(LAYOUT_PICTURE)

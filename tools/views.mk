@@ -16,12 +16,14 @@ corner_libs = $(if $(filter ff,$(1)),$(FAST_LIBS),$(if $(filter tt,$(1)),$(TYPIC
 
 VIEWS_ENV = $(PNR_ENV) PNR_DIR=$(FINAL_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
 VIEWS_COMMON_INPUTS = $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef tools/views.mk \
-	flow/settings.tcl flow/views.tcl
+	$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/views.tcl
 ABSTRACT_INPUTS = $(VIEWS_COMMON_INPUTS) $(FINAL_DIR)/6_final.v $(FINAL_DIR)/6_final.gds \
-	$(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) flow/scenes.tcl
+	$(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) $(FLOW_DIR)/scenes.tcl
 ABSTRACT_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef .gds _func.sdc _shift.sdc)
 VIEW_FILES = $(ABSTRACT_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 CHIP_SIDE_VIEW = $(VIEWS_DIR)/$(TOP)_chip.sdc
+CHIP_SIDE_SOURCE ?= constraints/$(TOP)_chip.sdc
+CHIP_CORE_PERIOD ?= 888.89
 
 .PHONY: views views-check chip-check chip-check-ss chip-check-ff
 
@@ -37,7 +39,7 @@ views: $(VIEW_FILES) $(CHIP_SIDE_VIEW)
 
 # CHIP-SIDE CONSTRAINTS
 # Copied as they stand. They are no input of the models or of the check.
-$(CHIP_SIDE_VIEW): constraints/$(TOP)_chip.sdc
+$(CHIP_SIDE_VIEW): $(CHIP_SIDE_SOURCE)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -47,7 +49,7 @@ $(VIEWS_DIR)/abstract.inputs: $(ABSTRACT_INPUTS) FORCE
 
 $(ABSTRACT_FILES) &: $(VIEWS_DIR)/abstract.inputs
 	@mkdir -p $(VIEWS_LOG_DIR)
-	$(VIEWS_ENV) VIEWS_STEP=abstract $(PNR_EXE) -exit flow/views.tcl > $(VIEWS_LOG_DIR)/abstract.log 2>&1 \
+	$(VIEWS_ENV) VIEWS_STEP=abstract $(PNR_EXE) -exit $(FLOW_DIR)/views.tcl > $(VIEWS_LOG_DIR)/abstract.log 2>&1 \
 		|| (tail -n 30 $(VIEWS_LOG_DIR)/abstract.log; rm -f $(ABSTRACT_FILES); exit 1)
 	grep '^views: ' $(VIEWS_LOG_DIR)/abstract.log
 
@@ -60,7 +62,7 @@ $(VIEWS_DIR)/$(1).inputs: $(VIEWS_COMMON_INPUTS) $(PNR_SDC) $(call corner_libs,$
 $(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_DIR)/$(1).inputs
 	@mkdir -p $(VIEWS_LOG_DIR)
 	$$(VIEWS_ENV) PNR_LIBS="$(call corner_libs,$(1))" VIEWS_STEP=$(1) \
-		$$(PNR_EXE) -exit flow/views.tcl > $(VIEWS_LOG_DIR)/$(1).log 2>&1 \
+		$$(PNR_EXE) -exit $(FLOW_DIR)/views.tcl > $(VIEWS_LOG_DIR)/$(1).log 2>&1 \
 		|| (tail -n 30 $(VIEWS_LOG_DIR)/$(1).log; rm -f $$@; exit 1)
 	grep -E '^(views: |worst slack)' $(VIEWS_LOG_DIR)/$(1).log
 endef
@@ -91,7 +93,7 @@ chip-check-$(1): $(VIEWS_DIR)/$(TOP)_$(1).lib $(CHIP_SIDE_VIEW) $(call chip_cell
 	@mkdir -p $(CHIP_DIR)
 	CHIP_CORNER=$(1) CHIP_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib CHIP_CELL_LIBS="$(call chip_cell_libs,$(2))" \
 		CHIP_CLOCK_REPORT=$(FINAL_DIR)/reports/clock_$(3)_func.rpt \
-		CHIP_SIDE_SDC="$$(CHIP_SIDE_SDC)" timeout 600 $$(STA_EXE) -threads $$(CHIP_THREADS) -no_init -exit \
+		CHIP_SIDE_SDC="$$(CHIP_SIDE_SDC)" CHIP_CORE_PERIOD=$$(CHIP_CORE_PERIOD) timeout 600 $$(STA_EXE) -threads $$(CHIP_THREADS) -no_init -exit \
 		tests/chip_top/chip_top.tcl > $(CHIP_DIR)/chip_$(1).log 2>&1; \
 		status=$$$$?; sed -n '/^chip-check: corner/,$$$$p' $(CHIP_DIR)/chip_$(1).log | grep -v '^Warning'; \
 		test $$$$status -eq 0 && grep -q '^chip-check: PASS' $(CHIP_DIR)/chip_$(1).log
