@@ -19,6 +19,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/grade.mk
 
 # MODEL AND CASES
 

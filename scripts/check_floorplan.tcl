@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# The settings of the layout that is checked: flow/ or the grade's copy
+if {[info exists ::env(FLOW_DIR)]} {
+    source [file join $::env(FLOW_DIR) settings.tcl]
+} else {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+}
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$pnr_dir/3_place.odb"}]
 if {![file exists $database]} {
     puts "FAIL: $database is missing"

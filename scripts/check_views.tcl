@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# The settings of the layout that is checked: flow/ or the grade's copy
+if {[info exists ::env(FLOW_DIR)]} {
+    source [file join $::env(FLOW_DIR) settings.tcl]
+} else {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+}
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set corners [expr {[info exists ::env(VIEW_CORNERS)] ? $::env(VIEW_CORNERS) : {ss ff tt}}]
 set clock_port clk_core

@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# The settings of the layout that is checked: flow/ or the grade's copy
+if {[info exists ::env(FLOW_DIR)]} {
+    source [file join $::env(FLOW_DIR) settings.tcl]
+} else {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+}
 
 # LIMITS
 # The specification's skew and insertion limits, in ps. Insertion counts from

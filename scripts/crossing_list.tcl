@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# The settings of the layout that is checked: flow/ or the grade's copy
+if {[info exists ::env(FLOW_DIR)]} {
+    source [file join $::env(FLOW_DIR) settings.tcl]
+} else {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+}
 
 # Every path from a register of a faster clock to a register or clock gate
 # of a slower one, on the synthesized netlist with ideal clocks.

@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+# The settings of the layout that is checked: flow/ or the grade's copy
+if {[info exists ::env(FLOW_DIR)]} {
+    source [file join $::env(FLOW_DIR) settings.tcl]
+} else {
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+}
 
 # LIMIT
 # The specification's share of SLVT instances, in percent
@@ -17,9 +22,14 @@ set block [ord::get_db_block]
 # that they cannot dilute the share. Macros have no Vt.
 array set count {L 0 R 0 SL 0 SRAM 0}
 set cells 0
+set spares 0
 set unknown {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # Spare cells are instances like any other and count in the share
+    if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spares
+    }
     if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
             || [string match DECAP* [$master getName]]} {
         continue
@@ -42,6 +52,9 @@ if {$cells == 0} {
     puts [format "Vt mix of %d cells in %s" $cells [file tail $database]]
     foreach {flavor name} {L LVT R RVT SL SLVT SRAM SRAM} {
         puts [format "  %-5s %7d  %5.1f%%" $name $count($flavor) [expr {100.0 * $count($flavor) / $cells}]]
+    }
+    if {[info exists spare_prefix]} {
+        puts [format "  of which %d spare cells (%s*)" $spares $spare_prefix]
     }
     set share [expr {100.0 * $count(SL) / $cells}]
     if {$share > $slvt_limit} {

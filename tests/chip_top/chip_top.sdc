@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk_core -period 888.889 [get_ports clk_core]
+# core_period comes from tests/chip_top/chip_top.tcl
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_generated_clock -name rx_div2 -source [get_ports clk_core] -master_clock clk_core \
     -divide_by 2 [get_pins u_div_bit0/QN]
 create_generated_clock -name rx_div4 -source [get_ports clk_core] -master_clock clk_core \

@@ -1,7 +1,8 @@
 set corner $::env(CHIP_CORNER)
-set core_period 888.89
-set div2_period 1777.78
-set div4_period 3555.56
+# Release 1.1's periods, or the speed grade's core period from make
+set core_period [expr {[info exists ::env(CHIP_CORE_PERIOD)] ? $::env(CHIP_CORE_PERIOD) : 888.89}]
+set div2_period [expr {2 * $core_period}]
+set div4_period [expr {4 * $core_period}]
 set tolerance 0.05
 
 # DESIGN
