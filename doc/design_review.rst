@@ -104,3 +104,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``uplink_first``, ``workload``
 
 Not a fault but a stated assumption: the report source spaces reports at least two clk_div4 cycles apart, and a symbol's reports arrive after that symbol has ended at the slot timing port. Both are in the integration notes.
+
+Speed grade 2.0
+---------------
+
+Rows G1 to G6 are the findings on the plan of speed grade 2.0 (specification, section Speed grade 2.0), read against the requirements, the plan and release 1.1's sign-off timing at SS. Each was settled in the plan before the grade's RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The clk_core row of the budget was judged from the group's worst path. At 813.8 ps, 185 clk_core endpoints of release 1.1's layout fail: multiplier stage 1 (123, down to -45.4 ps), stage 2 ``product`` (23, -26.0 ps), the cascade adder (6, -7.1 ps) and the output rounding (-4.3 ps). One stage cut before ``partial_*`` clears only stage 1.
+     - serious
+     - The budget table is by register family. The multiplier has three stages of 20 x 4 products, byte sums and the product; the cascade adder is split into carry-select halves, and the rounding bias is decoded at the tag. Latency 26 cycles.
+     - The grade's first placed run with every clk_core endpoint by family (run G1), then sign-off slack at SS in both modes (runs S9 and S10)
+   * - G2
+     - The 40-bit accumulate loop (``acc_q``, ``acc_i``) goes from +46.4 to -28.7 ps. It is a one-cycle loop, so no multiplier stage helps it.
+     - serious
+     - The loop stays one core cycle, with no multicycle path. The first product of an output is selected behind the adder, not cleared ahead of it, and the adder is split into carry-select halves.
+     - Sign-off slack at SS on the ``acc_*`` endpoints (S9, S10); the locked bench on the grade's RTL and, in sign-off, on its synthesized and final netlists, with outputs checked against the model
+   * - G3
+     - Two SLVT cells on the sample inputs give about 27 ps pin to D at FF, while hold needs at least 32.3 ps, so hold repair would add the cells back.
+     - serious
+     - A window, not a cell count: pin to D at most 143.5 ps at SS and at least 32.3 ps at FF.
+     - Sign-off setup at SS and hold at FF on ``smp_in_*``; the sample-input rows of the grade's worst-path table
+   * - G4
+     - The reset inputs' maximum delay of 888.9 ps is longer than a grade cycle, so a divided synchronizer could release one core edge earlier than the stated order.
+     - minor
+     - 813.8 ps in the grade's functional constraints.
+     - Sign-off ``exceptions`` and ``constrained``; the bench's reset runs at 0.8138 ns
+   * - G5
+     - Spare scan flops off the chains fail the chain and floorplan checks ("on no chain").
+     - minor
+     - Spare flops are non-scan flops named ``spare_*``, and both checks and the Vt check know the prefix.
+     - ``make grade-check-floorplan``, the scan shift of the grade's routed netlist, ``make grade-spare-report``
+   * - G6
+     - The locked bench's cases are indexed in core cycles at 9.155 cycles a sample, so at the grade the workload runs at about 134 Msps, not ten cycles a sample.
+     - minor
+     - Power and static drop at the grade are stated as upper bounds for its operating point.
+     - The grade's release record (S10) and the README

@@ -391,3 +391,192 @@ Test
 ----
 
 Flops are swapped to the kit's scan flop after the floorplan, and those with an asynchronous clear get a scan mux in front. The two divider flops and the first stages of the reset synchronizers stay out of the chains. After global placement the flops are stitched by location into eight chains, each within one clock domain, in proportion to its flops: five on clk_core, two on clk_div2 and one on clk_div4. The kit's scan flop has only an inverted output, so a chain inverts at each flop, and the scan shift simulation follows each chain's parity. The ECO of release 1.1 puts each of its 29 new registers into the chain of the nearest register on its clock, after it, so all of them join clk_core chains.
+
+Speed grade 2.0
+---------------
+
+Speed grade 2.0 is a faster grade of the same block: the same function, memories, eight slices, die and pins as release 1.1, so that the chip can take it into release 1.1's slot. It is a new layout, not an ECO. Its RTL is release 1.1's with the changes below, kept as a patch (``grade/rtl.patch``) so that ``rtl/`` stays that of the releases before it.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1
+     - Grade 2.0
+   * - ``clk_core``
+     - 1.125 GHz (888.9 ps)
+     - 1.2288 GHz (813.8 ps), ten core cycles per input sample at 122.88 Msps
+   * - ``clk_div2``
+     - 562.5 MHz (1,777.8 ps)
+     - 614.4 MHz (1,627.6 ps)
+   * - ``clk_div4``
+     - 281.25 MHz (3,555.6 ps)
+     - 307.2 MHz (3,255.2 ps)
+   * - ``scan_clk``
+     - 100 MHz
+     - 100 MHz
+
+Every other limit stands as written, with no scaling: port budgets of 580, 445, 1,600 and 710 ps; uncertainty of 25, 45 and 85 ps for setup and 8 ps for hold; skew at most 80 ps within each domain and from clk_core to each divided clock; insertion at most 350 ps (core) and 420 ps (divided); SLVT at most 25% of instances; static drop at most 3% per rail; signals on M7 and below; latency at most 32 core cycles; throughput at most 9.16 core cycles per sample; regeneration within 1,024 clk_div2 cycles. No clock groups or false paths go between the three clocks, and no multicycle path is added. The period cut is 75.1 ps on clk_core, 150.2 ps on clk_div2 and 300.4 ps on clk_div4. The port budgets do not scale, so the sample ports lose the whole 75.1 ps. The reset inputs' maximum delay is one grade period, 813.8 ps (design review G4), so that the stated order of the domain releases still holds.
+
+The grade's functional constraints are ``constraints/myna_gbf_grade_func.sdc``; the shift constraints are release 1.1's, since no run gave a reason to change them. Its chip-side constraints are ``constraints/myna_gbf_grade_chip.sdc``, whose lines are release 1.1's, since the ports and their clocks are.
+
+Budget
+~~~~~~
+
+Release 1.1's worst paths (run S8, SS, func), moved by the cut on the same layout, gave the plan: 185 clk_core endpoints have less than 75.1 ps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group or family (release 1.1, S8)
+     - Endpoints
+     - S8 slack (ps)
+     - At the grade (ps)
+     - Change
+   * - slice multiplier stage 1 (``partial_high``, ``partial_low``)
+     - 123
+     - +29.7
+     - -45.4
+     - three multiplier stages
+   * - slice accumulate loop (``acc_q``, ``acc_i``)
+     - 15
+     - +46.4
+     - -28.7
+     - carry-select adder, first product selected behind it; still one cycle
+   * - slice multiplier stage 2 (``product``)
+     - 23
+     - +49.1
+     - -26.0
+     - three multiplier stages
+   * - slice cascade adder (``cascade_out_q``, ``cascade_out_i``)
+     - 6
+     - +68.0
+     - -7.1
+     - carry-select adder
+   * - output rounding (``u_fir_out.round_i``)
+     - 1
+     - +70.8
+     - -4.3
+     - bias decoded at the tag, into a register
+   * - sample inputs (``u_smp_in.sample_data``)
+     - 17
+     - +71.6
+     - -3.5
+     - a window: pin to D at most 143.5 ps at SS, at least 32.3 ps at FF (design review G3)
+
+The grade's first placed run (run G1: the grade's RTL, synthesis at 813.8 ps, placement with repair, placement parasitics, ideal clocks) left no failing endpoint. The table below is derived from every endpoint of that run under 50 ps, by register family (slice and bit indices folded), for clk_core; the divided clocks' worst families were ``u_regen.weight_row`` (+56.4 ps, clk_div2) and ``u_leak_avg.clear_address`` (+52.2 ps, clk_div4), with none under 50 ps. ``make`` does not keep this table; ``scripts/endpoint_families.tcl`` and ``scripts/endpoint_families.py`` made it from the run's placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family (grade, run G1)
+     - Endpoints under 75.1 ps
+     - Worst (ps)
+     - Under 50 ps
+   * - ``u_fir_out.round_i``
+     - 40
+     - +25.3
+     - 17
+   * - ``g_slice[*].u_slice.mul1_quadrature``
+     - 8
+     - +32.6
+     - 2
+   * - ``g_slice[*].u_slice.partial_low``
+     - 158
+     - +33.1
+     - 16
+   * - ``g_slice[*].u_slice.acc_i``
+     - 165
+     - +34.7
+     - 21
+   * - ``g_slice[*].u_slice.nibble_0``
+     - 160
+     - +34.7
+     - 16
+   * - ``g_slice[*].u_slice.nibble_1``
+     - 139
+     - +34.8
+     - 18
+   * - ``g_slice[*].u_slice.acc_q``
+     - 169
+     - +34.8
+     - 25
+   * - ``g_slice[*].u_slice.product``
+     - 138
+     - +34.9
+     - 28
+   * - ``g_slice[*].u_slice.cascade_out_q``
+     - 203
+     - +35.1
+     - 34
+   * - ``g_slice[*].u_slice.nibble_2``
+     - 96
+     - +35.2
+     - 16
+   * - ``g_slice[*].u_slice.cascade_out_i``
+     - 208
+     - +35.2
+     - 44
+   * - ``u_fir_out.round_q``
+     - 41
+     - +35.6
+     - 18
+   * - ``g_slice[*].u_slice.partial_high``
+     - 117
+     - +35.9
+     - 9
+   * - ``u_smp_in.word_index``
+     - 8
+     - +40.2
+     - 2
+   * - ``u_fir_out.smp_out_data``
+     - 32
+     - +41.9
+     - 14
+   * - ``g_slice[*].u_slice.nibble_3``
+     - 95
+     - +43.4
+     - 10
+   * - ``g_slice[*].u_slice.samples``
+     - 783
+     - +45.0
+     - 31
+   * - ``u_smp_in.sample_data``
+     - 32
+     - +45.1
+     - 16
+   * - ``u_fir_seq.read_data``
+     - 128
+     - +45.6
+     - 43
+   * - twelve other families (slice lane and flag registers, ``stage_word``, pairing, sequencer, ``st_parity``, ``div_sync_q``), 1 to 78 endpoints each
+     - 172
+     - +43.5 to +49.2
+     - 34
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+- Multiplier: three stages of about equal depth. The operand is split into a signed high nibble and three unsigned nibbles; stage one forms the four 20 x 4 products (``nibble_3`` to ``nibble_0``, 24 bits each), stage two adds them in pairs into the products of the high and the low byte (``partial_high``, ``partial_low``), and stage three adds those two (``product``). The result is the same 36-bit product.
+- Accumulators: each is still a one-cycle loop. The first product of an output is selected behind the adder (``acc <= first ? product : acc + product``), not cleared ahead of it, and the 40-bit adder is split into carry-select halves of 20 bits.
+- Cascade adder: carry-select halves, as the accumulators.
+- Rounding: the bias ``2^(s-1)`` is decoded from the shift when the tag is taken, into a register, so that the rounding adder starts from registers. The shift and the valid flag of the tag go on with the rounded sum, so that the next output's tag may replace the tag in the cycle after the sum.
+
+The multiplier stage adds one cycle: the grade's latency is 26 core cycles at the closest input spacing (release 1.1: 25), against 32. The throughput is unchanged: 8 cycles between accepted samples, one output for every two samples.
+
+Size, floorplan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 813.8 ps gives 35,136 cells, 5,285 um2, with 7,093 flops (release 1.1: 31,428 cells, 4,798 um2, 6,256 flops). The 837 new flops are the 100 of each slice's first multiplier stage and its flags, and 37 of the output stage. At the scan flops' area the cells are 5,894 um2, so the starting utilization in the frozen outline is 58.1% (release 1.0: 54.0%).
+
+The outline (2,738 sites by 360 rows, die 152.17 x 101.52 um), the macro placement, the slice columns, the power grid, the pin shapes and the pin order are those of release 1.0 and 1.1. The floorplan sizes its columns from release 1.0's areas (``floorplan_column_areas`` in the grade's settings), so the grade's slices are 16% fuller in the same columns. The clock structure is release 1.0's. Scan stitching gives the chains in proportion to the flops of each domain: six on clk_core, one on clk_div2 and one on clk_div4.
+
+The grade carries spare cells for later metal-only changes: 96 groups, each an ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, a ``BUFx2``, a non-scan ``DFFHQNx1`` and the ``TIELOx1`` that ties their inputs low, at the centres of a regular grid over the core, leaving out points within 2.16 um of a macro. The flops are clocked from the core clock's root net, so the core tree clocks them. They are 61.6 um2, about 1% of the standard-cell area. Their names start with ``spare_``, which the floorplan and chain check, the scan chain tracer and the Vt check know; the spare flops stay off the chains (design review G5). ``make grade-spare-report`` gives their count by kind and the largest distance from any point of the core to a spare of each kind.
+
+Power
+~~~~~
+
+The locked bench's cases are indexed in core cycles at 9.155 cycles a sample, so at 0.8138 ns the workload runs at about 134 Msps, not at the grade's 122.88 Msps. The grade's measured power and static drop are therefore upper bounds for its operating point (design review G6).

@@ -15,8 +15,11 @@ set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # TARGETS
-set target_utilization 0.54
+set sizing_utilization 0.54          ;# the setting that sized the frozen core
 set utilization_tolerance 0.005
+# A layout of a larger netlist in the frozen outline (the speed grade) names
+# its own expected starting utilization in its settings
+set target_utilization [expr {[info exists expected_start_utilization] ? $expected_start_utilization : $sizing_utilization}]
 set target_aspect 1.5
 set aspect_tolerance 0.01
 set placed_utilization_limit 0.70     ;# room left for the clock tree and hold buffers
@@ -47,8 +50,8 @@ proc layer_level {name} {
 }
 
 # SETTINGS
-if {$start_utilization != $target_utilization} {
-    fail "starting utilization is set to $start_utilization, not $target_utilization"
+if {$start_utilization != $sizing_utilization} {
+    fail "starting utilization is set to $start_utilization, not $sizing_utilization"
 }
 if {$aspect_ratio != $target_aspect} {
     fail "aspect ratio is set to $aspect_ratio, not $target_aspect"
@@ -84,7 +87,7 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
     set start [expr {([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
     puts [format "starting utilization: %.2f%%" [expr {100 * $start}]]
     if {abs($start - $target_utilization) > $utilization_tolerance} {
-        fail [format "starting utilization %.2f%% is not %.0f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
+        fail [format "starting utilization %.2f%% is not %.1f%%" [expr {100 * $start}] [expr {100 * $target_utilization}]]
     }
 }
 set placed_area 0.0

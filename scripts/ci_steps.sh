@@ -25,4 +25,13 @@ step floorplan_check make check-floorplan
 step eco_synth make eco-synth
 step crossing_list make crossing-list
 
+# SPEED GRADE 2.0: THE LOCKED BENCH ON THE GRADE'S RTL, AND ITS LAYOUT
+# THROUGH GLOBAL PLACEMENT
+step grade_function make grade-signoff-function
+step grade_reset_four_state make grade-bench-reset-x
+step grade_place make grade-place
+step grade_floorplan_check make grade-check-floorplan
+step grade_early make grade-ci-early
+step grade_crossing_list make grade-crossing-list
+
 finish_steps
