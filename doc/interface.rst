@@ -414,3 +414,32 @@ Concurrent requests
      - Either order is possible.
    * - A write to a configuration register in the same cycle as ``slot_start`` reaches the core
      - Either the old or the new value is taken at that boundary.
+
+Speed grade 2.0
+---------------
+
+Speed grade 2.0 has the ports, pins, edges, budgets, register map and rules of this document, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Grade 2.0
+   * - ``clk_core``
+     - 1.125 GHz (888.9 ps)
+     - 1.2288 GHz (813.8 ps), ten core cycles per input sample at 122.88 Msps
+   * - clk_div2 and clk_div4
+     - 562.5 and 281.25 MHz
+     - 614.4 and 307.2 MHz
+   * - ``scan_clk``
+     - 100 MHz
+     - 100 MHz
+   * - Sample latency (the specification's definition), at the closest input spacing
+     - 25 core cycles
+     - 26 core cycles
+   * - Arrival of ``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` at the block's synchronizers
+     - within 888.9 ps
+     - within 813.8 ps
+
+The port budgets are in picoseconds and are not scaled with the period. Every rule above that counts core cycles or clk_div4 edges (the period end against an end-of-symbol report, the register read against a status change) counts the same cycles at the grade.

@@ -206,6 +206,56 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,725
      - SIGNOFF PASS with record, 18 of 18 steps; same ECO layout as S7
+   * - G0
+     - 7232933 (working tree)
+     - synthesis and placement at 813.8 ps; release RTL by a make fault
+     - +30.2 / +64.2 / +54.3 (placed, release 1.0 RTL)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - not kept
+     - not kept
+   * - G1
+     - d57edab
+     - detailed placement of the grade's RTL, no spares
+     - +25.3 / +56.4 / +52.2
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 5,285 (synthesis)
+     - 35,136 (synthesis)
+   * - G2
+     - d57edab (working tree)
+     - GDS with spares, columns of its own; partial sign-off
+     - sign-off +1.1 ps setup
+     - 0
+     - +13.3 (FF)
+     - 0
+     - not run
+     - not kept
+     - 576 spare cells
+   * - G3
+     - 7b1967c
+     - GDS in release 1.0's floorplan
+     - flow +6.3 / +22.8 / +19.5
+     - 0
+     - +3.9 (flow, FF)
+     - 0
+     - see S9
+     - 6,447
+     - 42,832
+   * - S9
+     - 7b1967c
+     - sign-off of speed grade 2.0, with record
+     - sign-off +7.4 ps setup
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 6,447
+     - SIGNOFF PASS, 19 of 19 steps
 
 Records:
 
@@ -227,3 +277,9 @@ Records:
 - S7, the sign-off of release 1.1, with the clock reports and figures against S6: ``s7_eco_signoff.rst``
 - K3, the checks of release 1.1 seen to fail: ``k3_checks_seen_to_fail.rst``
 - S8, the release run of release 1.1, with the clock reports and the worst-path table: ``s8_release_1_1.rst``
+- G0, the release RTL at the grade's period, and the make fault that it found: ``g0_release_rtl_at_grade.rst``
+- G1, the first placed run of the grade's RTL, and the endpoint families: ``g1_grade_placement.rst``
+- G2, the grade's first routed layout, with spares, and its moved pins: ``g2_first_grade_layout.rst``
+- G3, the grade in release 1.0's floorplan: ``g3_grade_layout_release_floorplan.rst``
+- K4, the checks added for the grade seen to fail: ``k4_checks_seen_to_fail.rst``
+- S9, the sign-off of speed grade 2.0, with the clock reports, the spare report and the worst-path table: ``s9_grade_signoff.rst``

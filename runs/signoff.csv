@@ -15,3 +15,19 @@ myna_gbf,setup_slack_ns,0.02973
 myna_gbf,synth_cells,31428
 myna_gbf,timed_endpoints,24774
 myna_gbf,wire_length_um,203468
+myna_gbf-grade,bench_cycles_per_sample,9.155
+myna_gbf-grade,bench_latency_cycles,26
+myna_gbf-grade,bench_regen_cycles,329
+myna_gbf-grade,cell_area_um2,6447.39
+myna_gbf-grade,core_area_um2,14371.2
+myna_gbf-grade,die_area_um2,15448.5
+myna_gbf-grade,excepted_endpoints,24
+myna_gbf-grade,exceptions,11
+myna_gbf-grade,hold_slack_ns,0.00985
+myna_gbf-grade,max_delays_ns,0.8138
+myna_gbf-grade,period_ns,0.8138
+myna_gbf-grade,power_mw,84.0449
+myna_gbf-grade,setup_slack_ns,0.007396
+myna_gbf-grade,synth_cells,35136
+myna_gbf-grade,timed_endpoints,28053
+myna_gbf-grade,wire_length_um,228755

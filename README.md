@@ -1,36 +1,53 @@
 # Myna-GBF
 
-Myna-GBF is the guard-band receive filter of one receive antenna in a subband-full-duplex radio unit. It takes the 100 MHz carrier as 16-bit complex samples at 122.88 Msps, removes everything but the uplink subband with a 64-tap polyphase decimate-by-2 FIR, and returns the subband at 61.44 Msps. Once per downlink slot it regenerates the filter coefficients from the downlink leakage that the radio unit's FFT block reports, and swaps them in at a slot boundary. It is built in ASAP7 at 1.125 GHz, with on-block 2:1 and 4:1 clock dividers, 13 SRAMs and about 39,000 instances, and is hardened flat as one level, `myna_gbf`.
+Myna-GBF is the guard-band receive filter of one receive antenna in a subband-full-duplex radio unit. It takes the 100 MHz carrier as 16-bit complex samples at 122.88 Msps, removes everything but the uplink subband with a 64-tap polyphase decimate-by-2 FIR, and returns the subband at 61.44 Msps. Once per downlink slot it regenerates the filter coefficients from the downlink leakage that the radio unit's FFT block reports, and swaps them in at a slot boundary. It is built in ASAP7 at 1.125 GHz (release 1.1) and at 1.2288 GHz (speed grade 2.0), with on-block 2:1 and 4:1 clock dividers, 13 SRAMs and about 39,000 to 43,000 instances, and is hardened flat as one level, `myna_gbf`.
 
 ![Floorplan of the signed-off layout](doc/layout_floorplan.png)
 
 The picture is the signed-off layout of release 1.1 from runs S7 and S8: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
 
-**Status: release 1.1, signed off.** Release 1.1 is commit de81cd9, a functional ECO on the routed layout of release 1.0 (commit ac48026, signed off by run S6). It keeps that layout's pins, outline and placed cells, and changes the logic so that no core signal that a divided clock reads changes at a common edge. Run S8, `make signoff` from a clean checkout of de81cd9 with an empty build folder, rebuilt release 1.0 to the byte, made the ECO and gave SIGNOFF PASS with all 31 applicable checks, the frozen and record checks included, and all 18 steps passed. Its record is [runs/s8_release_1_1.rst](runs/s8_release_1_1.rst). The commits after de81cd9 add only run records and this status.
+**Status: release 1.1 and speed grade 2.0, both signed off.**
+
+- Release 1.1 is commit de81cd9, a functional ECO on the routed layout of release 1.0 (commit ac48026, signed off by run S6). Run S8, `make signoff` from a clean checkout of de81cd9 with an empty build folder, rebuilt release 1.0 to the byte, made the ECO and gave SIGNOFF PASS with all 31 applicable checks. Its record is [runs/s8_release_1_1.rst](runs/s8_release_1_1.rst).
+- Speed grade 2.0 runs clk_core at 1.2288 GHz (813.8 ps) in the outline and pins of release 1.1, so that the chip can take it into the same slot. It is a new layout of release 1.1's function with a third multiplier stage. Run S9 (`make grade-signoff` with `--record`) gave SIGNOFF PASS with 30 applicable checks, the goal on the period and the frozen pins, pin order and outline against release 1.1's final DEF included, and all 19 steps passed. The release run of the grade is recorded in [runs/README.rst](runs/README.rst).
+
+![Floorplan of the speed grade's signed-off layout](doc/grade_layout_floorplan.png)
+
+The picture above is speed grade 2.0 from run S9, drawn as the one at the top: the SRAMs, the pins and the grid stand where release 1.1 has them, and the slices are fuller. The grade's routed layout is [doc/grade_layout.png](doc/grade_layout.png) (`make grade-pictures`).
 
 ## Targets and results
 
-Figures are from runs S7 and S8, which made the same layout. The worst path of every clock pair and interface, with what limits it, is in the [worst-path table](runs/s8_release_1_1.rst#worst-paths) of the release run's record, which `make worst-paths` writes in the sign-off's own timer. On the 1.0 layout all 44 rows agreed with the sign-off's slacks within 0.01 ps, and on release 1.1 the table's worst setup and hold equal the sign-off's.
+Release 1.1's figures are from runs S7 and S8, which made the same layout; the grade's from run S9. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of each release run's record ([release 1.1](runs/s8_release_1_1.rst#worst-paths), [grade 2.0](runs/s9_grade_signoff.rst#worst-paths)), which `make worst-paths` and `make grade-worst-paths` write in the sign-off's own timer.
 
-| Target | Limit | Result |
+| Target | Limit | Release 1.1 | Speed grade 2.0 |
+|---|---|---|---|
+| clk_core period (clk_div2, clk_div4) | | 888.9 ps (1,777.8, 3,555.6) | 813.8 ps (1,627.6, 3,255.2) |
+| Setup at SS (0.63 V, 100 C), 5% OCV | 25/45/85 ps uncertainty | +29.7 ps | +7.4 ps (sample input port) |
+| Hold at SS and FF, both modes | 8 ps uncertainty | +12.3 ps (FF) | +9.9 ps (FF, sample input port) |
+| Skew within each domain | at most 80 ps | 22.5 ps (clk_core, SS) | 18.0 ps (clk_core, FF) |
+| Skew between clk_core and divided sinks | at most 80 ps | 44.7 ps (clk_div4, SS, shift) | 40.1 ps (clk_div4, FF, func) |
+| Insertion from the clk_core pin | 350 ps core, 420 ps divided | 277.2 ps, 278.8 ps (SS) | 263.9 ps, 278.4 ps (SS) |
+| Throughput | at most 9.16 core cycles per sample | 9.155 | 9.155 |
+| Sample latency | at most 32 core cycles | 25 | 26 |
+| Regeneration | at most 1,024 clk_div2 cycles | 329 (upper bound by polling) | 329 |
+| Static IR drop | at most 3% per rail | 2.37% | 2.52% (upper bound, see below) |
+| SLVT share | at most 25% of instances | 7.8% | 12.7% |
+| MAC slices | 6 to 9, 8 planned | 8 | 8 |
+| Instances | about 50,000 | 37,151 cells and 13 SRAMs, plus 2,117 taps | 42,832 cells (588 spare) and 13 SRAMs, plus taps |
+| Outline (`die_area_um2` goal) | at most 15,450 um2 | 15,449 um2, 152.17 x 101.52 um | the same, by the frozen check |
+| Spare cells for metal-only changes | about 1% of cell area | none | 98 groups of six cells, 0.98%, within 30.6 um of any point |
+| Signals on M7 and below, M8 and M9 power only | | as limited | as limited |
+| DRC, LVS | as a stock block | pass (see below) | pass |
+
+Power at the typical corner on the workload run, and the SRAM powers in it:
+
+| | Release 1.1 (S8) | Speed grade 2.0 (S9) |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV | 888.9 ps, 25 ps uncertainty | +29.7 ps worst over all clocks and modes |
-| Hold at SS and FF, both modes | 8 ps uncertainty | +12.3 ps worst (FF) |
-| Skew within each domain | at most 80 ps | 22.5 ps worst (clk_core, SS) |
-| Skew between clk_core and divided sinks | at most 80 ps | 44.7 ps worst (clk_div4, SS, shift) |
-| Insertion from the clk_core pin | 350 ps core, 420 ps divided | 277.2 ps, 278.8 ps (SS) |
-| Throughput | at most 9.16 core cycles per sample | 9.155 |
-| Sample latency | at most 32 core cycles | 25 |
-| Regeneration | at most 1,024 clk_div2 cycles | 329 (upper bound by polling) |
-| Static IR drop | at most 3% per rail | 2.37% worst rail |
-| SLVT share | at most 25% of instances | 7.8% |
-| MAC slices | 6 to 9, 8 planned | 8 |
-| Instances | about 50,000 | 37,151 cells and 13 SRAMs, plus 2,117 taps |
-| Outline (`die_area_um2` goal) | at most 15,450 um2 | 15,449 um2, 152.17 x 101.52 um |
-| Signals on M7 and below, M8 and M9 power only | | as limited |
-| DRC, LVS | as a stock block | pass (see below) |
+| Total | 76.6 mW | 84.0 mW |
+| SRAMs | 61.8 mW: 39.8 mW from the kit's SRAM Liberty and 22.0 mW of the specification's estimates, which the sign-off adds to each instance | 65.3 mW: 43.3 mW from the kit's SRAM Liberty and 22.0 mW of the specification's estimates |
+| Standard cells | 14.8 mW | 18.8 mW |
 
-Power at the typical corner on the workload run is 76.6 mW, with the SRAM powers of the specification. The instance count falls short of the planned 50,000 because eight slices, the most that the shape memory allows, synthesize to about 31,400 cells. Paths through the SRAMs rest on their typical-only timing views and are estimates.
+The static drop is computed from this power, so it rests on the same SRAM estimates. At the grade the locked bench's workload runs at 9.155 cycles a sample, about 134 Msps at 1.2288 GHz, so the grade's power and drop are upper bounds for its operating point of ten cycles a sample (design review G6). The instance count falls short of the planned 50,000 because eight slices, the most that the shape memory allows, synthesize to about 31,400 cells (35,100 at the grade). Paths through the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Release 1.1
 
@@ -91,9 +108,43 @@ Release 1.1 is signed off at full size in both modes (`func`, `shift`) by the `s
 - The lock's `cells = 100000` is the plan's size, twice the requirements' "about 50,000 instances". Nothing fails under it, so it is not a pending row.
 - The skew and insertion targets and the SLVT cap are not in the locked limits. The project's own clock report and Vt check measure them.
 
+## Speed grade 2.0
+
+### What changed and why
+
+clk_core runs at 1.2288 GHz (813.8 ps), ten core cycles per input sample at 122.88 Msps; clk_div2 at 614.4 MHz and clk_div4 at 307.2 MHz; scan_clk stays at 100 MHz. Every limit of the specification stands as written, port budgets included, so the grade has 75.1 ps less on every clk_core path and the sample inputs lose the whole 75.1 ps. Release 1.1's worst paths, moved by that cut, gave 185 failing clk_core endpoints (specification, section Speed grade 2.0, and design review rows G1 to G6). The RTL change, a patch on release 1.1's ([grade/rtl.patch](grade/rtl.patch)):
+
+- the multiplier has three stages (four 20 x 4 nibble products, the byte sums, the product), which adds one cycle of latency (26 against 32);
+- the accumulators stay one-cycle loops, with no multicycle path: the first product of an output is selected behind a carry-select adder instead of being cleared ahead of it;
+- the cascade adder is a carry-select adder too;
+- the rounding bias is decoded from the shift into a register when the output's tag is taken, and the shift goes on with the rounded sum.
+
+The functional constraints are [constraints/myna_gbf_grade_func.sdc](constraints/myna_gbf_grade_func.sdc): release 1.1's with the grade's period and the reset inputs bounded to one grade period (813.8 ps, review G4). Every exception of release 1.1 is carried over with its reason. The shift constraints are release 1.1's.
+
+### How it was made
+
+A new synthesis, floorplan, grid, placement, clock trees, routing and ECO stage, by the release 1.0 flow with the grade's patch ([grade/flow.patch](grade/flow.patch)) on a copy of its scripts. The floorplan sizes its columns from release 1.0's areas, so release 1.0's macro placement, slice columns, grid and pins stand (run G2 showed that columns of the grade's own move 44 pins). Spare cells are placed after global placement: 98 groups of an inverter, a NAND2, a NOR2, a buffer and a non-scan flop with their inputs on one tie-low cell, spread on a grid over the core, their flops clocked by the core tree and kept off the scan chains by their `spare_` prefix (`make grade-spare-report`). Runs G0 to G3 record how the grade got there.
+
+### What the chip takes
+
+Every view is new: netlist, SPEF, GDS, LEF abstract and timing models (`make grade-views`, into `build/grade/views`). The pins, the pin order and the outline are those of release 1.1, as the sign-off's frozen check against release 1.1's final DEF shows, so the grade goes into release 1.1's slot without moving a wire. The constraints are the grade's functional constraints, release 1.1's shift constraints and the grade's chip-side constraints ([constraints/myna_gbf_grade_chip.sdc](constraints/myna_gbf_grade_chip.sdc), whose lines are release 1.1's; `make grade-chip-check` times them on a small top at the grade's period). The integration notes apply as written; the interface's section Speed grade 2.0 gives the clocks, the latency and the reset bound.
+
+### Signed off
+
+Speed grade 2.0 is signed off at full size in both modes by the `signoff` command with the specification's limits and the configuration `signoff/myna_gbf_grade.toml` (name `myna_gbf-grade`): the locked bench on the grade's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, DRC and LVS, the goals (the period at most 0.8138 ns among them) and the frozen pins, pin order and outline against release 1.1's final DEF. The project's own checks passed in the same run: the crossing table on the grade's synthesis, the equivalence checker's proof of the final netlist against the grade's RTL, floorplan and scan rules, clock skew and insertion at SS and FF in both modes, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains of the routed netlist, the spare report, the views and their check, the chip-side constraints, and the worst-path table.
+
+### Open, or resting on estimates
+
+- All of release 1.1's items below apply to the grade too, but the ECO's.
+- Setup at SS is +7.4 ps and hold at FF +9.9 ps, both on the sample input ports: the pin-to-D window of review G3 is met with little to spare at both ends. A block's hold reads 4 to 6 ps worse inside the chip's flat timing.
+- Power (84.0 mW) and the static drop (2.52%) are upper bounds for the grade's operating point, because the locked bench's workload runs at 9.155 cycles a sample (review G6).
+- Four mutants survive on the grade's RTL; the new one (`mul3_valid` stuck at 1 in slice 0's finish condition) needs an abort that no specified input can make. The bench is locked for the grade, so no test was added ([tb/README.rst](tb/README.rst), Surviving mutants).
+
 ## RTL freeze
 
 The RTL was frozen with the outline: the die is 152.17 um wide and 101.52 um high (core 147.85 x 97.20 um, 2,738 sites by 360 rows). It changed once before release 1.0, with a failing test as its reason (run S4, commit 41fea71), and once as the ECO of release 1.1, again with failing tests as its reason. The ECO's synthesis gives 31,428 standard cells with 4,798 um2 of cell area and 2,378 um2 of SRAMs.
+
+Speed grade 2.0 changes the RTL as a patch on release 1.1's ([grade/rtl.patch](grade/rtl.patch)), so that `rtl/` stays that of releases 1.0 and 1.1. Its synthesis at 813.8 ps gives 35,136 standard cells with 5,285 um2 of cell area and 7,093 flops, a starting utilization of 58.1% in the frozen outline.
 
 Records of every run that decided something are in [runs/](runs/README.rst).
 
@@ -114,10 +165,12 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's unit checks, checks the committed test cases against their generator, runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the patched sources of release 1.1, synthesizes release 1.0, places it, proves the placed netlist equal to the RTL, flushes every scan chain in simulation, runs the early sign-off on the placed design, checks the floorplan, synthesizes release 1.1 and checks the crossing table. It ends with a line `N passed, M failed`.
+It runs the model's unit checks, checks the committed test cases against their generator, runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the patched sources of release 1.1, synthesizes release 1.0, places it, proves the placed netlist equal to the RTL, flushes every scan chain in simulation, runs the early sign-off on the placed design, checks the floorplan, synthesizes release 1.1 and checks the crossing table. For speed grade 2.0 it then runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the grade's RTL, takes the grade's layout through synthesis, floorplan and placement with its spare cells, checks that floorplan, runs the early sign-off on it and checks the crossing table on the grade's synthesis. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds release 1.0 to GDS, checks it against the release commit and the release run's DEF, makes the ECO of release 1.1, runs the project's own checks (crossing table, equivalence of the ECO's netlist with the patched RTL, floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift through every chain of the routed netlist, pictures, views and their check, chip-side constraints), then the whole sign-off run, checks its verdict line and writes the worst-path table. It needs the repository's history, since the base check reads the release commit. It takes about 25 minutes on 15 cores.
 
-Other targets: `make bench` (every bench run of release 1.0), `make eco-bench` (release 1.1), `make eco-synth`, `make eco-layout`, `make eco-base-check`, `make crossing-list`, `make bench-saturate`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` (release 1.0 GDS), `make views`, `make chip-check`, `make clock-report`, `make worst-paths`, `make layout-floorplan` and `make layout-routed`.
+`make grade-signoff` rebuilds release 1.0 and release 1.1's ECO (whose final DEF the drop-in check reads), then speed grade 2.0 from synthesis to GDS, runs the project's own checks on it (crossing table, equivalence, floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift, spare report, pictures, views and their check, chip-side constraints), the whole sign-off run with `signoff/myna_gbf_grade.toml`, checks its verdict line and writes the worst-path table. Each release keeps its own rows in `runs/signoff.csv`: the sign-off's record check reads the rows whose name is the configuration's name, `myna_gbf` for release 1.1 and `myna_gbf-grade` for the grade.
+
+Other targets: `make bench` (every bench run of release 1.0), `make eco-bench` (release 1.1), `make eco-synth`, `make eco-layout`, `make eco-base-check`, `make crossing-list`, `make bench-saturate`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` (release 1.0 GDS), `make views`, `make chip-check`, `make clock-report`, `make worst-paths`, `make layout-floorplan` and `make layout-routed`; for the grade `make grade-src`, `grade-bench`, `grade-synth`, `grade-place`, `grade-layout`, `grade-views`, `grade-chip-check`, `grade-clock-report`, `grade-worst-paths`, `grade-spare-report` and `grade-pictures`.
 
 `build/` holds all results and is not committed.
