@@ -572,7 +572,7 @@ Size, floorplan and spares
 
 Synthesis at 813.8 ps gives 35,136 cells, 5,285 um2, with 7,093 flops (release 1.1: 31,428 cells, 4,798 um2, 6,256 flops). The 837 new flops are the 100 of each slice's first multiplier stage and its flags, and 37 of the output stage. At the scan flops' area the cells are 5,894 um2, so the starting utilization in the frozen outline is 58.1% (release 1.0: 54.0%).
 
-The outline (2,738 sites by 360 rows, die 152.17 x 101.52 um), the macro placement, the slice columns, the power grid, the pin shapes and the pin order are those of release 1.0 and 1.1. The floorplan sizes its columns from release 1.0's areas (``floorplan_column_areas`` in the grade's settings), so the grade's slices are 16% fuller in the same columns. The clock structure is release 1.0's. Scan stitching gives the chains in proportion to the flops of each domain: six on clk_core, one on clk_div2 and one on clk_div4.
+The outline (2,738 sites by 360 rows, die 152.17 x 101.52 um), the macro placement, the slice columns, the power grid, the pin shapes and the pin order are those of release 1.0 and 1.1. The floorplan sizes its columns from release 1.0's areas (``floorplan_column_areas`` in the grade's settings), so the grade's slices are 16% fuller in the same columns. The clock structure is release 1.0's. As in release 1.0, the floorplan puts every port register on the free sites nearest its pin, so the sample-port registers stand at the west pins (139 port registers). Scan stitching gives the chains in proportion to the flops of each domain: six on clk_core, one on clk_div2 and one on clk_div4.
 
 The grade carries spare cells for later metal-only changes: 96 groups, each an ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, a ``BUFx2``, a non-scan ``DFFHQNx1`` and the ``TIELOx1`` that ties their inputs low, at the centres of a regular grid over the core, leaving out points within 2.16 um of a macro. The flops are clocked from the core clock's root net, so the core tree clocks them. They are 61.6 um2, about 1% of the standard-cell area. Their names start with ``spare_``, which the floorplan and chain check, the scan chain tracer and the Vt check know; the spare flops stay off the chains (design review G5). ``make grade-spare-report`` gives their count by kind and the largest distance from any point of the core to a spare of each kind.
 

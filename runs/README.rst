@@ -256,6 +256,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 6,447
      - SIGNOFF PASS, 19 of 19 steps
+   * - S10
+     - 4a9f088
+     - release run of speed grade 2.0, clean checkout, empty build folder
+     - sign-off +7.4 ps setup
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 6,447
+     - SIGNOFF PASS with record, 19 of 19 steps; same grade layout as S9, release 1.1's ECO DEF equal to S8's
 
 Records:
 
@@ -283,3 +293,4 @@ Records:
 - G3, the grade in release 1.0's floorplan: ``g3_grade_layout_release_floorplan.rst``
 - K4, the checks added for the grade seen to fail: ``k4_checks_seen_to_fail.rst``
 - S9, the sign-off of speed grade 2.0, with the clock reports, the spare report and the worst-path table: ``s9_grade_signoff.rst``
+- S10, the release run of speed grade 2.0, with the clock reports, the spare report and the worst-path table: ``s10_release_grade_2_0.rst``

@@ -27,6 +27,6 @@ Layout
      - +6.3 / +22.8 / +19.5
      - +12.0 / +9.7 / +3.9
 
-The ECO stage found nothing to repair. Spares: 98 groups (the grid points that no macro covers differ from G2's with the columns), 588 cells, 62.9 um2, 0.98% of the final standard-cell area; the largest distance from any point of the core to a spare of a kind is 29.5 to 30.6 um. Vt mix: 42,832 cells, LVT 17.1%, RVT 70.3%, SLVT 12.7%.
+Global routing ended with an overflow of 4 tracks on 4 gcell edges and no edge short of tracks (release 1.0's layout: 20 tracks on 20 edges), setup +5.1 ps and hold met on the global routes, inside the flow's gate for detailed routing (setup no worse than -10 ps, hold met, at every scene). Detailed routing left no violation. The ECO stage found nothing to repair. Spares: 98 groups (the grid points that no macro covers differ from G2's with the columns), 588 cells, 62.9 um2, 0.98% of the final standard-cell area; the largest distance from any point of the core to a spare of a kind is 29.5 to 30.6 um. Vt mix: 42,832 cells, LVT 17.1%, RVT 70.3%, SLVT 12.7%.
 
 The flow's final hold of +3.9 ps at FF on clk_div4 is below sign-off's +9.85 ps worst: the flow times the divided clocks with both corners loaded in one session, which gives a divided clock the slow corner's latency up to its divider, so it sees hold misses that sign-off, one corner at a time, does not.

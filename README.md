@@ -9,7 +9,7 @@ The picture is the signed-off layout of release 1.1 from runs S7 and S8: the out
 **Status: release 1.1 and speed grade 2.0, both signed off.**
 
 - Release 1.1 is commit de81cd9, a functional ECO on the routed layout of release 1.0 (commit ac48026, signed off by run S6). Run S8, `make signoff` from a clean checkout of de81cd9 with an empty build folder, rebuilt release 1.0 to the byte, made the ECO and gave SIGNOFF PASS with all 31 applicable checks. Its record is [runs/s8_release_1_1.rst](runs/s8_release_1_1.rst).
-- Speed grade 2.0 runs clk_core at 1.2288 GHz (813.8 ps) in the outline and pins of release 1.1, so that the chip can take it into the same slot. It is a new layout of release 1.1's function with a third multiplier stage. Run S9 (`make grade-signoff` with `--record`) gave SIGNOFF PASS with 30 applicable checks, the goal on the period and the frozen pins, pin order and outline against release 1.1's final DEF included, and all 19 steps passed. The release run of the grade is recorded in [runs/README.rst](runs/README.rst).
+- Speed grade 2.0 runs clk_core at 1.2288 GHz (813.8 ps) in the outline and pins of release 1.1, so that the chip can take it into the same slot. It is a new layout of release 1.1's function with a third multiplier stage. Run S9 (`make grade-signoff` with `--record`) gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the goal on the period and the frozen pins, pin order and outline against release 1.1's final DEF included, and all 19 steps passed. Speed grade 2.0 is commit 4a9f088. Run S10, `make grade-signoff` from a clean checkout of 4a9f088 with an empty build folder, rebuilt releases 1.0 and 1.1 (release 1.1's final DEF equal to S8's) and the grade, whose final DEF equals S9's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against the grade's rows included; all 19 steps passed. Its record is [runs/s10_release_grade_2_0.rst](runs/s10_release_grade_2_0.rst). The commits after 4a9f088 add only run records, this status and two sentences of the specification and a run record.
 
 ![Floorplan of the speed grade's signed-off layout](doc/grade_layout_floorplan.png)
 
@@ -17,7 +17,7 @@ The picture above is speed grade 2.0 from run S9, drawn as the one at the top: t
 
 ## Targets and results
 
-Release 1.1's figures are from runs S7 and S8, which made the same layout; the grade's from run S9. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of each release run's record ([release 1.1](runs/s8_release_1_1.rst#worst-paths), [grade 2.0](runs/s9_grade_signoff.rst#worst-paths)), which `make worst-paths` and `make grade-worst-paths` write in the sign-off's own timer.
+Release 1.1's figures are from runs S7 and S8, which made the same layout; the grade's from run S9. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of each release run's record ([release 1.1](runs/s8_release_1_1.rst#worst-paths), [grade 2.0](runs/s10_release_grade_2_0.rst#worst-paths)), which `make worst-paths` and `make grade-worst-paths` write in the sign-off's own timer.
 
 | Target | Limit | Release 1.1 | Speed grade 2.0 |
 |---|---|---|---|
