@@ -142,6 +142,17 @@ switch $fault {
         set macro_area [[odb::dbDoubleProperty_find $block start_macro_area] getValue]
         [odb::dbDoubleProperty_find $block start_cell_area] setValue [expr {0.60 * $core_area - $macro_area}]
     }
+    spares {
+        # A spare gate input left open, a spare flop's clock left open, and a
+        # spare inverter's input on scan_en instead of its tie cell (a final
+        # database of the speed grade, which has spares)
+        foreach {inst_name pin} {spare_000_nand2 A spare_001_dffhqn CLK spare_003_inv A} {
+            set inst [$block findInst $inst_name]
+            $inst setDoNotTouch 0
+            [$inst findITerm $pin] disconnect
+        }
+        [[$block findInst spare_003_inv] findITerm A] connect [$block findNet scan_en]
+    }
     default {
         error "unknown fault $fault"
     }
