@@ -266,6 +266,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 6,447
      - SIGNOFF PASS with record, 19 of 19 steps; same grade layout as S9, release 1.1's ECO DEF equal to S8's
+   * - S11
+     - 4a9f088
+     - make signoff of release 1.1 in S10's clone
+     - sign-off +29.7 ps setup
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,725
+     - SIGNOFF PASS with record, 18 of 18 steps; ECO DEF equal to S8's
 
 Records:
 
@@ -294,3 +304,4 @@ Records:
 - K4, the checks added for the grade seen to fail: ``k4_checks_seen_to_fail.rst``
 - S9, the sign-off of speed grade 2.0, with the clock reports, the spare report and the worst-path table: ``s9_grade_signoff.rst``
 - S10, the release run of speed grade 2.0, with the clock reports, the spare report and the worst-path table: ``s10_release_grade_2_0.rst``
+- S11, release 1.1 signed off again by ``make signoff`` beside the grade: ``s11_release_1_1_beside_grade.rst``
