@@ -3,6 +3,8 @@ S10: release run of speed grade 2.0
 
 ``make grade-signoff`` from a clean clone of commit 4a9f088 with an empty build folder (a link to an empty folder outside the clone). The steps rebuilt release 1.0 to GDS and held it to commit ac48026 and the release run's DEF, rebuilt release 1.1's ECO, whose final DEF equals S8's (sha256 34b163fb...), and built speed grade 2.0 from synthesis to GDS. The grade's final DEF equals S9's (sha256 4dc0ad52...). Every one of the 19 steps passed, and the sign-off with ``signoff/myna_gbf_grade.toml`` gave SIGNOFF PASS with 31 checks, the record check against the grade's rows of ``runs/signoff.csv`` (18 of 18) and the frozen pins, pin order and outline against release 1.1's final DEF among them. The figures equal S9's. The run took about 22 minutes.
 
+The worst setup and hold are both at the sample inputs (design review G3). Setup at SS: ``smp_in_valid`` to ``u_smp_in.sample_valid`` through its input buffer, two hold buffers and the scan mux of that reset flop, 153.4 ps from pin to D, slack +7.4 ps. The plan's window of at most 143.5 ps was derived from S8's clock arrival at the sample registers; at the grade the sign-off slack is what counts, and it is met. Hold at FF: ``smp_in_data[0]`` to ``u_smp_in.sample_data[0]``, 46.2 ps from pin to D against the window's 32.3 ps, slack +9.9 ps. The worst-path table's sample-input rows give +7.40 ps and +9.85 ps, the sign-off's own worst setup and hold; its other rows were not compared with sign-off one by one.
+
 Steps
 -----
 

@@ -136,7 +136,7 @@ Speed grade 2.0 is signed off at full size in both modes by the `signoff` comman
 ### Open, or resting on estimates
 
 - All of release 1.1's items below apply to the grade too, but the ECO's.
-- Setup at SS is +7.4 ps and hold at FF +9.9 ps, both on the sample input ports: the pin-to-D window of review G3 is met with little to spare at both ends. A block's hold reads 4 to 6 ps worse inside the chip's flat timing.
+- Setup at SS is +7.4 ps and hold at FF +9.9 ps, both on the sample input ports (review G3), met with little to spare at both ends. `smp_in_valid` takes 153.4 ps from pin to D at SS, through the scan mux of its reset flop, which is more than the plan's window of 143.5 ps derived from release 1.1's clock arrival; its sign-off slack is positive (run S10). A block's hold reads 4 to 6 ps worse inside the chip's flat timing.
 - Power (84.0 mW) and the static drop (2.52%) are upper bounds for the grade's operating point, because the locked bench's workload runs at 9.155 cycles a sample (review G6).
 - Four mutants survive on the grade's RTL; the new one (`mul3_valid` stuck at 1 in slice 0's finish condition) needs an abort that no specified input can make. The bench is locked for the grade, so no test was added ([tb/README.rst](tb/README.rst), Surviving mutants).
 
