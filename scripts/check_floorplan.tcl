@@ -92,15 +92,21 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
 }
 set placed_area 0.0
 set unplaced 0
+set filler_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isFiller]} {
+        set filler_area [expr {$filler_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    } else {
+        set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
     if {![$inst isPlaced]} {
         incr unplaced
     }
 }
 set placed [expr {$placed_area / $core_area}]
-puts [format "placed utilization: %.2f%% (cells, taps and macros)" [expr {100 * $placed}]]
+puts [format "placed utilization: %.2f%% (cells, taps and macros), fill %.2f%%" [expr {100 * $placed}] \
+    [expr {100 * $filler_area / $core_area}]]
 if {$placed > $placed_utilization_limit} {
     fail [format "placed utilization %.2f%% is over %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
 }

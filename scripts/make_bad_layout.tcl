@@ -153,6 +153,15 @@ switch $fault {
         }
         [[$block findInst spare_003_inv] findITerm A] connect [$block findNet scan_en]
     }
+    spares_used {
+        # An input of a used spare put back on its tie (a final database of
+        # release 2.1, whose ECO uses spares)
+        set inst [$block findInst spare_012_nand2]
+        $inst setDoNotTouch 0
+        set input [$inst findITerm B]
+        $input disconnect
+        $input connect [$block findNet spare_012_tie_lo]
+    }
     default {
         error "unknown fault $fault"
     }

@@ -8,10 +8,11 @@ if {[info exists ::env(FLOW_DIR)]} {
 # SPARE CELLS
 # Counts the spare cells of a final database by kind, and gives for each
 # kind the largest distance, along x plus y, from any point of the core to
-# the nearest spare of that kind, sampled on a 1 um grid. It fails when a
-# kind has no spare, when a spare input is not on its group's tie-low net
-# or a spare flop's clock is not on the core clock's root net, or when no
-# spare is found at all.
+# the nearest free spare of that kind, sampled on a 1 um grid. A spare is
+# used once its output drives a pin. It fails when a kind has no free
+# spare, when an input of a free spare is not on its group's tie-low net,
+# when an input of a used spare still is, when a spare flop's clock is not
+# on the core clock's root net, or when no spare is found at all.
 set failures {}
 if {![info exists spare_prefix]} {
     puts "FAIL: the settings name no spare prefix"
@@ -32,7 +33,10 @@ set kinds {}
 foreach name [concat $spare_masters [list $spare_tie_master]] {
     lappend kinds $name
     set points($name) {}
+    set used_count($name) 0
 }
+set used_lines {}
+array set group_used {}
 set area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -54,11 +58,37 @@ foreach inst [$block getInsts] {
         lappend failures "$name is not placed"
         continue
     }
-    set box [$inst getBBox]
-    lappend points($master_name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    regexp "^${spare_prefix}(\\d+)_" $name -> group
+    if {![info exists group_used($group)]} {
+        set group_used($group) {}
+    }
 
-    # Inputs on the tie-low net of the group, a flop's clock on the core root
+    # Used: the output drives a pin. The tie cell's output is its group's
+    # tie net and never counts.
+    set used 0
+    set output_net NULL
+    if {$master_name ne $spare_tie_master} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                set output_net [$iterm getNet]
+                if {[llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} {
+                    set used 1
+                }
+            }
+        }
+    }
+    if {!$used} {
+        set box [$inst getBBox]
+        lappend points($master_name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+        incr used_count($master_name)
+        lappend group_used($group) [string range $name [string length "${spare_prefix}${group}_"] end]
+    }
+
+    # Inputs of a free spare on a tie-low net, of a used one off it, and a
+    # flop's clock on the core root
+    set inputs {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
             continue
@@ -69,13 +99,20 @@ foreach inst [$block getInsts] {
             lappend failures "$name/$pin is not connected"
             continue
         }
+        lappend inputs "$pin=[$net getName]"
         if {$pin eq "CLK"} {
             continue
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] getMaster] ne [[ord::get_db] findMaster $spare_tie_master]} {
+        set tied [expr {$driver ne "NULL" && [[$driver getInst] getMaster] eq [[ord::get_db] findMaster $spare_tie_master]}]
+        if {!$used && !$tied} {
             lappend failures "$name/$pin is not tied low"
+        } elseif {$used && $tied} {
+            lappend failures "$name/$pin is still tied low, though $name drives [$output_net getName]"
         }
+    }
+    if {$used} {
+        lappend used_lines [format "%-18s %-22s %s -> %s" $name $master_name [join $inputs " "] [$output_net getName]]
     }
 }
 
@@ -125,14 +162,14 @@ foreach kind $kinds {
 set step [expr {round(1.0 * $dbu)}]
 set lines {}
 lappend lines [format "Spare cells of %s" [file tail $database]]
-lappend lines [format "%-24s %6s %12s" "kind" "count" "largest um"]
+lappend lines [format "%-24s %6s %6s %12s" "kind" "count" "used" "largest um"]
 set total 0
 foreach kind $kinds {
-    set count [llength $points($kind)]
+    set count [expr {[llength $points($kind)] + $used_count($kind)}]
     incr total $count
-    if {$count == 0} {
-        lappend failures "no spare $kind"
-        lappend lines [format "%-24s %6d %12s" $kind 0 "-"]
+    if {[llength $points($kind)] == 0} {
+        lappend failures "no free spare $kind"
+        lappend lines [format "%-24s %6d %6d %12s" $kind $count $used_count($kind) "-"]
         continue
     }
     set worst 0
@@ -150,10 +187,29 @@ foreach kind $kinds {
             }
         }
     }
-    lappend lines [format "%-24s %6d %12.1f" $kind $count [expr {double($worst) / $dbu}]]
+    lappend lines [format "%-24s %6d %6d %12.1f" $kind $count $used_count($kind) [expr {double($worst) / $dbu}]]
 }
 lappend lines [format "%d spare cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
     $total $area [expr {100.0 * $area / max($cell_area, 1e-9)}] $cell_area]
+
+# Used spares and the groups left
+lappend lines "[llength $used_lines] spares used"
+foreach line $used_lines {
+    lappend lines "  $line"
+}
+set whole 0
+set partial {}
+foreach group [lsort [array names group_used]] {
+    if {$group_used($group) eq {}} {
+        incr whole
+    } else {
+        lappend partial "$group (used: [join [lsort $group_used($group)] {, }])"
+    }
+}
+lappend lines "groups left whole: $whole of [array size group_used]"
+foreach group $partial {
+    lappend lines "  group $group"
+}
 if {$total == 0} {
     lappend failures "no spare cells"
 }
