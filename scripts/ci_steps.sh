@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs every CI step, even after a failure, and ends with a pass/fail count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Rebuilds speed grade 2.0 to GDS, runs the project's own checks on it, then
-# the sign-off command with the grade's configuration. Release 1.1's final
-# DEF, which the grade's drop-in check compares with, is rebuilt first.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Rebuilds release 1.0 to GDS, makes the ECO of release 1.1 on it, runs the
-# project's own checks on the ECO layout, then the sign-off command.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
