@@ -660,6 +660,207 @@ def build_averager(probe):
     return stimulus
 
 
+# Filters of the rounding case. With h[0] = 1 and h[1] near 2^16, the newest
+# pair can move its output's accumulation by any amount within about 2^31,
+# so every target is met exactly. The long filter adds taps 2 to 33 at
+# -2^19, and sixteen full-scale pairs there carry the sum to 2^39. Its h[1]
+# is 2^16 + 1, so a pair that sets a large accumulation has samples of
+# opposite sign, and the long taps of the next sixteen outputs see only
+# their small sum.
+ROUND_SHORT = [1, 1 << 16] + [0] * (TAPS - 2)
+ROUND_LONG = [1, (1 << 16) + 1] + [-(1 << 19)] * 32 + [0] * (TAPS - 34)
+ROUND_PAIRS = 32
+ROUND_STEPS = [31, 30, 0, 1, 31]
+ROUND_EXACT = [1 << 30, -1, -(1 << 30), (1 << 39) - 1]
+
+
+def round_pair(coefficients, pairs, target_i, target_q):
+    """Samples of the next pair whose output accumulates exactly the targets."""
+    lanes = []
+    for bits, target in ((16, target_i), (0, target_q)):
+        older = []
+        for first, second in reversed(pairs[-31:]):
+            older += [model.to_signed(second >> bits, 16), model.to_signed(first >> bits, 16)]
+        rest = target - sum(c * x for c, x in zip(coefficients[2:], older))
+        first = (rest + (1 << 15)) >> 16
+        second = rest - coefficients[1] * first
+        if not (-32768 <= first <= 32767 and -32768 <= second <= 32767):
+            raise ValueError(f"round_shift: no pair of samples accumulates {target}")
+        lanes.append((first, second))
+    (first_i, second_i), (first_q, second_q) = lanes
+    return pack(first_i, first_q), pack(second_i, second_q)
+
+
+class AccumulationProbe(model.Model):
+    """The reference model, keeping the shift and both accumulations of every output."""
+
+    def __init__(self):
+        super().__init__(SLICES)
+        self.accumulations = []
+
+    def _output(self, cycle, m, tag):
+        super()._output(cycle, m, tag)
+        if not tag.coef_valid:
+            self.accumulations.append((None, 0, 0))
+            return
+        start = tag.setting * self.taps
+        coefficients = [value for value, _ in tag.bank[start:start + self.taps]]
+        window = [model.sample_at(self.words, 2 * m - k) for k in range(self.taps)]
+        lanes = [model.fir_accumulate(coefficients, [model.to_signed(x >> bits, 16) for x in window])
+                 for bits in (16, 0)]
+        self.accumulations.append((tag.shift, *lanes))
+
+
+def round_accumulations(events):
+    probe = AccumulationProbe()
+    probe.run(events)
+    return probe.accumulations
+
+
+def check_round_shift(outputs):
+    """Fail unless the outputs step through the shifts with the accumulations that the case needs."""
+    if not outputs or any(shift is None for shift, _, _ in outputs):
+        raise ValueError("round_shift: every output must come from the swapped-in filters")
+    steps = [shift for index, (shift, _, _) in enumerate(outputs)
+             if index == 0 or shift != outputs[index - 1][0]]
+    if steps != ROUND_STEPS:
+        raise ValueError(f"round_shift: the shift steps through {steps}, not {ROUND_STEPS}")
+
+    # Signs, the rounding bit and saturation at each shift
+    for shift in sorted(set(ROUND_STEPS)):
+        values = [value for s, i, q in outputs if s == shift for value in (i, q)]
+        bias = 1 << (shift - 1) if shift else 0
+        for value in values:
+            if abs(value) > 1 << (shift + 15) or not -32768 <= (value + bias) >> shift <= 32767:
+                raise ValueError(f"round_shift: accumulation {value} saturates at shift {shift}")
+        found = {(value > 0, (value >> (shift - 1)) & 1 if shift else 0) for value in values if value}
+        wanted = {(positive, bit) for positive in (True, False) for bit in ((0, 1) if shift else (0,))}
+        if not wanted <= found:
+            missing = ", ".join(f"{'positive' if positive else 'negative'} with bit {shift - 1} = {bit}"
+                                if shift else ("positive" if positive else "negative")
+                                for positive, bit in sorted(wanted - found))
+            raise ValueError(f"round_shift: no accumulation at shift {shift} is {missing}")
+
+    at_31 = {value for s, i, q in outputs if s == 31 for value in (i, q)}
+    missing = [value for value in ROUND_EXACT if value not in at_31]
+    if missing:
+        raise ValueError(f"round_shift: no accumulation of {missing} at shift 31")
+
+    # The outputs on both sides of a step round differently at the other shift
+    def rounded(output, shift):
+        return [model.round_saturate(value, shift) for value in output[1:]]
+
+    for before, after in zip(outputs, outputs[1:]):
+        old, new = before[0], after[0]
+        if old == new:
+            continue
+        if rounded(after, old) == rounded(after, new) or rounded(before, old) == rounded(before, new):
+            raise ValueError(f"round_shift: the outputs at the step from {old} to {new} "
+                             f"don't show which shift they used")
+
+
+def build_round_shift(probe):
+    stimulus = Stimulus("round_shift", 18)
+    rng = stimulus.rng
+
+    def fill(count, low, high):
+        values = []
+        while len(values) < count:
+            value = rng.randint(low, high)
+            if value:
+                values.append(value)
+        return values
+
+    def pairs_of(values):
+        return list(zip(values[0::2], values[1::2]))
+
+    def long_fill(count):
+        # Low 16 bits of -1 to -3 leave each pair a small negative sum, which
+        # the long taps turn into a small positive offset on the burst outputs.
+        # That keeps bit 30 of every burst output clear, as in the fill, so
+        # only listed outputs have bit 30 set at shift 31.
+        values = []
+        while len(values) < 2 * count:
+            value = (rng.randint(-(1 << 15) + 1, (1 << 14) - 1) << 16) - rng.randint(1, 3)
+            if not value >> 30 & 1:
+                values.append(value)
+        return pairs_of(values)
+
+    def burst(sample_i, sample_q):
+        word = pack(sample_i, sample_q)
+        return [("samples", word, word)] * 16
+
+    # Both filters into bank 1, swapped in at the first slot_start
+    for setting, coefficients in enumerate((ROUND_SHORT, ROUND_LONG)):
+        for tap, value in enumerate(coefficients):
+            stimulus.write(DIRECT_WR, direct_word(setting, tap, value))
+    commit = stimulus.write(DIRECT_WR, DIRECT_COMMIT)
+    stimulus.write(SETTING, 1)
+    stimulus.write(OUT_SHIFT, 31)
+    stimulus.read(OUT_SHIFT)
+
+    # Slots by shift and setting. A pair is a target (I, Q) or, in a burst,
+    # two sample words.
+    low_30, high_30 = -(1 << 31) + (1 << 16), (1 << 31) - (1 << 16)
+    slots = [
+        (31, 1, [(1 << 30, -(1 << 30)),
+                 (-1, (1 << 30) - 1),
+                 (-(1 << 30) - 1, 3 << 29),
+                 ((1 << 31) - (1 << 21), -(1 << 31) + (1 << 21))]
+         + long_fill(11) + burst(-32768, 32767) + [((1 << 39) - 1, -(1 << 39))]),
+        (30, 0, [(1 << 29, -(1 << 29) - 1),
+                 (-(1 << 29), (1 << 29) - 1),
+                 (3 << 29, -(3 << 29)),
+                 ((1 << 31) - (1 << 15) - 1, -(1 << 31) - (1 << 15)),
+                 (-1, 1)]
+         + pairs_of(fill(54, low_30, high_30))),
+        (0, 0, [(12345, -7), (32767, -32768), (1, -1), (-2, 2)]
+         + pairs_of(fill(54, -32768, 32767)) + [(3, -3)]),
+        # The last sixteen pairs before the long filter are small, so that
+        # its first outputs can still be set exactly.
+        (1, 0, [(3, -3), (65534, -65536), (1, -1), (2, -2), (-65535, 65533)]
+         + pairs_of(fill(22, -65536, 65534)) + pairs_of(fill(30, -8, 8)) + [(5, -4)]),
+        (31, 1, [(-1, 1 << 30),
+                 (-(1 << 30), -1),
+                 ((1 << 30) + 1, -(1 << 30) - 1)]
+         + long_fill(12) + burst(32767, -32768) + [(-(1 << 39) + (1 << 30), (1 << 39) - 1)]),
+    ]
+
+    # One sample stream at 122.88 Msps through every step. Each slot_start
+    # comes with the first sample of a pair, while the last output of the
+    # slot before is still in flight.
+    start = commit + SWAP_MARGIN + 100
+    pairs = []
+    for index, (shift, setting, entries) in enumerate(slots):
+        if len(entries) != ROUND_PAIRS:
+            raise ValueError(f"round_shift: the slot at shift {shift} has {len(entries)} pairs")
+        cycle = start + (2 * len(pairs) * 9375) // 1024
+        stimulus.slot(cycle, 0)
+        if index + 1 < len(slots):
+            next_shift, next_setting, _ = slots[index + 1]
+            if next_setting != setting:
+                stimulus.write(SETTING, next_setting, at=cycle + 20)
+            stimulus.write(OUT_SHIFT, next_shift, at=max(cycle + 20, stimulus.next_axi))
+        if index == 0:
+            stimulus.read(STATUS, STATUS_BANKS)
+
+        coefficients = ROUND_LONG if setting else ROUND_SHORT
+        for entry in entries:
+            pair = entry[1:] if entry[0] == "samples" else round_pair(coefficients, pairs, *entry)
+            sample = 2 * len(pairs)
+            stimulus.sample(start + (sample * 9375) // 1024, pair[0])
+            stimulus.sample(start + ((sample + 1) * 9375) // 1024, pair[1])
+            pairs.append(pair)
+
+    last = start + ((2 * len(pairs) - 1) * 9375) // 1024
+    stimulus.read(STATUS, STATUS_BANKS | model.STATUS_OVERRUN, at=last + 100)
+    stimulus.read(SKIP_COUNT, 0xFFFF)
+    stimulus.end(stimulus.next_axi + 500)
+
+    check_round_shift(round_accumulations(sorted_events(stimulus)))
+    return stimulus
+
+
 # Builder, whether it needs a first run for its thresholds, and figures it must produce
 BUILDERS = {
     "workload": (build_workload, True,
@@ -677,6 +878,9 @@ BUILDERS = {
                  {"regenerations": 4, "skipped_swaps": 5, "dropped_reports": 3, "levels": [2, 1, 3, 0]}),
     "uplink_first": (build_uplink_first, False,
                      {"regenerations": 2, "skipped_swaps": 4, "overrun_drops": 0}),
+    "round_shift": (build_round_shift, False,
+                    {"regenerations": 0, "skipped_swaps": 4, "overrun_drops": 0, "abandoned_pairs": 0,
+                     "outputs": 5 * ROUND_PAIRS}),
 }
 
 
