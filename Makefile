@@ -20,6 +20,8 @@ include tools/scan.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/grade21.mk
+include tools/units.mk
 
 # MODEL AND CASES
 

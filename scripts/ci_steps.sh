@@ -33,4 +33,12 @@ step grade_floorplan_check make grade-check-floorplan
 step grade_early make grade-ci-early
 step grade_crossing_list make grade-crossing-list
 
+# RELEASE 2.1: THE ROUNDING CASE ON EACH RELEASE, THE UNIT COMPARISONS AND
+# THE LOCKED BENCH ON ITS RTL
+step round_case make round-case
+step unit_compare make unit-compare
+step unit_compare_bad make unit-compare-bad
+step grade21_function make grade21-signoff-function
+step grade21_reset_four_state make grade21-bench-reset-x
+
 finish_steps
