@@ -4,7 +4,9 @@
 # there and copied into the routed 1.0 database by flow/eco_patch.tcl.
 ECO_DIR ?= $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's patches only. Later test patches in eco/ belong to later
+# releases and are named by their own rules.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_DESIGN_JSON := $(ECO_SRC)/design.json
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).synth.v

@@ -1,0 +1,94 @@
+# UNIT COMPARISONS AGAINST RELEASE 1.1
+# The output stage and the MAC slice of a later release, each simulated
+# beside release 1.1's on the same inputs, over every output shift. Both
+# releases' modules have the same names, so each run folder holds renamed
+# copies of the units and their submodules.
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+POPPY ?= poppy
+
+UNITS_DIR ?= $(BUILD)/units
+UNIT_RELEASE ?= 2.1
+UNIT_SEED ?= 1
+UNIT_SECONDS ?= 60
+UNIT_THREADS ?= 4
+
+UNIT_PATCHES_1.1 := eco/rtl.patch eco/tb.patch
+UNIT_PATCHES_2.0 := $(UNIT_PATCHES_1.1) grade/rtl.patch
+UNIT_PATCHES_2.1 := $(UNIT_PATCHES_2.0) grade21/rtl.patch
+
+UNIT_SLICE_MODELS := rtl/models/fakeram7_64x21.v tb/asap7_cell_models.v
+UNIT_VERILATE := $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_THREADS) \
+	--timescale 1ns/1ps -Itests/units
+
+# Broken copies of the grade's slice. The first loses the carry into the
+# upper half when that half is all ones, the second takes the first-product
+# flag from one multiplier stage too early.
+UNIT_BAD_CARRY := s/high_1  = a\[39:20\] + b\[39:20\] + 20'd1;/high_1  = \&high_0 ? high_0 : high_0 + 20'd1;/
+UNIT_BAD_STAGE := s/mul3_first      <= mul2_first;/mul3_first      <= mul1_first;/
+
+.PHONY: unit-compare unit-compare-bad
+
+# $(call unit_compare,NAME,RELEASE,UNITS,EXPECTED,SLICE_SED) compares the
+# UNITS of RELEASE with release 1.1's in $(UNITS_DIR)/NAME. EXPECTED is
+# pass, or fail for a known bad input, which must then build, run to its
+# end and report mismatches. The simulator's build runs make, so it gets no
+# MAKEFLAGS from this make, whose --eval it would otherwise repeat.
+define unit_compare
+	@dir=$(UNITS_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; \
+	[ -n "$(UNIT_PATCHES_$(2))" ] || { echo "FAIL $(1): release $(2) has no patch list"; exit 1; }; \
+	$(PYTHON) scripts/source_tree.py --out $$dir/base $(UNIT_PATCHES_1.1) > $$dir/sources.log 2>&1 \
+		&& $(PYTHON) scripts/source_tree.py --out $$dir/candidate $(UNIT_PATCHES_$(2)) >> $$dir/sources.log 2>&1 \
+		|| { cat $$dir/sources.log; echo "FAIL $(1): the source trees do not build"; exit 1; }; \
+	for role in base candidate; do \
+		for file in fir_out mac_slice clk_gate coef_ram; do \
+			sed -E "s/\<(myna_[a-z_]+)\>/\1_$$role/g" $$dir/$$role/rtl/myna_$$file.v > $$dir/myna_$${file}_$$role.v; \
+		done; \
+	done; \
+	if [ -n "$(5)" ]; then \
+		sed -e "$(5)" $$dir/myna_mac_slice_candidate.v > $$dir/broken.v; \
+		cmp -s $$dir/broken.v $$dir/myna_mac_slice_candidate.v \
+			&& { echo "FAIL $(1): the sed script changes nothing in the slice"; exit 1; }; \
+		diff $$dir/myna_mac_slice_candidate.v $$dir/broken.v; \
+		mv $$dir/broken.v $$dir/myna_mac_slice_candidate.v; \
+	fi; \
+	failed=0; \
+	for unit in $(3); do \
+		case $$unit in \
+			fir_out) files="fir_out"; models="";; \
+			*) files="mac_slice clk_gate coef_ram"; models="$(UNIT_SLICE_MODELS)";; \
+		esac; \
+		sources="tests/units/$${unit}_compare.sv $$models"; \
+		for file in $$files; do sources="$$sources $$dir/myna_$${file}_base.v $$dir/myna_$${file}_candidate.v"; done; \
+		start=$$(date +%s%N); \
+		MAKEFLAGS= MFLAGS= $(UNIT_VERILATE) --top-module $${unit}_compare -Mdir $$dir/$$unit $$sources > $$dir/$$unit.build.log 2>&1 \
+			|| { tail -n 20 $$dir/$$unit.build.log; echo "FAIL $$unit $(1): no build"; failed=$$((failed + 1)); continue; }; \
+		timeout $(UNIT_SECONDS) $$dir/$$unit/V$${unit}_compare +candidate=$(2) +seed=$(UNIT_SEED) > $$dir/$$unit.log 2>&1; \
+		status=$$?; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		grep -v '^- ' $$dir/$$unit.log; \
+		if grep -q "^PASS $$unit:" $$dir/$$unit.log && ! grep -q '^FAIL' $$dir/$$unit.log && [ $$status = 0 ]; then \
+			result=pass; \
+		elif grep -q "^FAIL $$unit: [0-9]* mismatches" $$dir/$$unit.log && grep -q '^MISMATCH' $$dir/$$unit.log; then \
+			result=fail; \
+		else \
+			result=broken; \
+		fi; \
+		echo "$$unit, release $(2) against release 1.1 in $$dir: $$result, expected $(4), $$((milliseconds / 1000)).$$(printf %03d $$((milliseconds % 1000))) s with the build"; \
+		[ $$result = $(4) ] || failed=$$((failed + 1)); \
+	done; \
+	exit $$failed
+endef
+
+# Every comparison of UNIT_RELEASE, which must pass. UNIT_RELEASE=2.0 shows
+# the grade's fault.
+unit-compare:
+	$(call unit_compare,$(UNIT_RELEASE),$(UNIT_RELEASE),fir_out mac_slice,pass,)
+
+# Bad inputs, each of which the comparison must catch: the grade's output
+# stage and two broken copies of its slice
+unit-compare-bad:
+	$(call unit_compare,2.0,2.0,fir_out,fail,)
+	$(call unit_compare,2.0-carry,2.0,mac_slice,fail,$(UNIT_BAD_CARRY))
+	$(call unit_compare,2.0-stage,2.0,mac_slice,fail,$(UNIT_BAD_STAGE))
