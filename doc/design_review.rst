@@ -149,3 +149,44 @@ Rows G1 to G6 are the findings on the plan of speed grade 2.0 (specification, se
      - minor
      - Power and static drop at the grade are stated as upper bounds for its operating point.
      - The grade's release record (S10) and the README
+
+Release 2.1
+-----------
+
+Rows H1 to H5 are the fault found in speed grade 2.0 after its release, by reading its RTL patch against the specification, and the findings on the plan of its metal-only fix (specification, section Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Speed grade 2.0 decodes the rounding bias as ``(31'd1 << last_shift) >> 1`` in 31 bits, so at ``OUT_SHIFT`` = 31 bias bit 30 is never set. Accumulation 2^30 gives 0 for 1, and -1 or -2^30 give -1 for 0. Release 1.1 is right. The bench's cases use shifts 17 to 20 only.
+     - serious
+     - A metal-only ECO on the grade's routed database: the functional input of ``round_bias[30]``'s scan mux becomes ``last_step ? (last_shift == 31) : Q``, built from spare gates, with base layers frozen. The RTL fix is a patch on the grade's patch. Release 2.0 gets an erratum.
+     - The case ``round_shift``, which fails on 2.0's RTL and passes on 1.1's and 2.1's (run F1, ``make round-case``), and on 2.1's routed netlist in sign-off; the equivalence checker's proof of 2.1's final netlist against its RTL; the sign-off with base layers frozen (runs S12 and S13)
+   * - H2
+     - The new input depends on seven signals and needs at least six two-input gates, but the two nearest spare groups hold two NAND2 and two NOR2.
+     - minor
+     - Four decode nets of the other bias bits and the old input are shared, so five gates suffice (2 NAND2, 2 NOR2, 1 INV), from groups 001, 012 and 023. The spare report lists every spare used.
+     - The spare report after the ECO; the frozen check's cells_added, cells_removed, cells_moved and cells_resized, all 0 (runs E3, S12, S13)
+   * - H3
+     - A test that steps 0, 1, 30, 31 never leaves 31, so a fix that sets bit 30 and never clears it passes, and equivalence then proves the netlist equal to that wrong RTL.
+     - minor
+     - The case steps 31, 30, 0, 1, 31 across slot boundaries and checks the first output after each step.
+     - ``round_shift`` (run F1)
+   * - H4
+     - Accumulations near 2^30 saturate at shifts 0 and 1, so a fault in bias bit 0 passes.
+     - minor
+     - Accumulations at each shift at most 2^(s+15) in magnitude, with bit s-1 set and clear for s of 1 or more.
+     - ``round_shift``, whose generator refuses a case that breaks either rule
+   * - H5
+     - A unit comparison with uniform 40-bit operands avoids saturation with probability 2^(s-24), so a dropped low bias bit survives about a million operands at s = 4.
+     - minor
+     - Operands for each shift s + 16 bits wide, sign-extended, plus saturation limits, carry boundaries and 2^39 - 1 at s = 31.
+     - The unit comparisons of the output stage and the slice against release 1.1 (``make unit-compare``, ``make unit-compare-bad``), in CI
+

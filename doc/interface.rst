@@ -443,3 +443,9 @@ Speed grade 2.0 has the ports, pins, edges, budgets, register map and rules of t
      - within 813.8 ps
 
 The port budgets are in picoseconds and are not scaled with the period. Every rule above that counts core cycles or clk_div4 edges (the period end against an end-of-symbol report, the register read against a status change) counts the same cycles at the grade.
+
+Erratum of speed grade 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``OUT_SHIFT`` = 31 speed grade 2.0 truncates instead of rounding: it adds no bias, so every output whose accumulation has bit 30 set is one LSB low (accumulation 2^30 gives 0 for 1, and -1 or -2^30 give -1 for 0). Every other shift rounds as specified. Release 2.1 corrects it, with the ports, pins, timing, latency and register map of speed grade 2.0, and is the grade to integrate. A chip that holds 2.0 must not use ``OUT_SHIFT`` = 31.
+

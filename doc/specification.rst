@@ -574,9 +574,55 @@ Synthesis at 813.8 ps gives 35,136 cells, 5,285 um2, with 7,093 flops (release 1
 
 The outline (2,738 sites by 360 rows, die 152.17 x 101.52 um), the macro placement, the slice columns, the power grid, the pin shapes and the pin order are those of release 1.0 and 1.1. The floorplan sizes its columns from release 1.0's areas (``floorplan_column_areas`` in the grade's settings), so the grade's slices are 16% fuller in the same columns. The clock structure is release 1.0's. As in release 1.0, the floorplan puts every port register on the free sites nearest its pin, so the sample-port registers stand at the west pins (139 port registers). Scan stitching gives the chains in proportion to the flops of each domain: six on clk_core, one on clk_div2 and one on clk_div4.
 
-The grade carries spare cells for later metal-only changes: 96 groups, each an ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, a ``BUFx2``, a non-scan ``DFFHQNx1`` and the ``TIELOx1`` that ties their inputs low, at the centres of a regular grid over the core, leaving out points within 2.16 um of a macro. The flops are clocked from the core clock's root net, so the core tree clocks them. They are 61.6 um2, about 1% of the standard-cell area. Their names start with ``spare_``, which the floorplan and chain check, the scan chain tracer and the Vt check know; the spare flops stay off the chains (design review G5). ``make grade-spare-report`` gives their count by kind and the largest distance from any point of the core to a spare of each kind.
+The grade carries spare cells for later metal-only changes: 98 groups, each an ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, a ``BUFx2``, a non-scan ``DFFHQNx1`` and the ``TIELOx1`` that ties their inputs low, at the centres of a regular grid over the core, leaving out points within 2.16 um of a macro. The flops are clocked from the core clock's root net, so the core tree clocks them. They are 62.9 um2, about 1% of the standard-cell area. Their names start with ``spare_``, which the floorplan and chain check, the scan chain tracer and the Vt check know; the spare flops stay off the chains (design review G5). ``make grade-spare-report`` gives their count by kind and the largest distance from any point of the core to a spare of each kind.
 
 Power
 ~~~~~
 
 The locked bench's cases are indexed in core cycles at 9.155 cycles a sample, so at 0.8138 ns the workload runs at about 134 Msps, not at the grade's 122.88 Msps. The grade's measured power and static drop are therefore upper bounds for its operating point (design review G6).
+
+Release 2.1
+-----------
+
+Release 2.1 is speed grade 2.0 with one fault mended by a metal-only ECO on the grade's routed database. Function, clocks, latency, pins and every figure of the grade stand, and so do its base layers.
+
+Fault
+~~~~~
+
+The grade decodes the rounding bias as ``(31'd1 << last_shift) >> 1``, which is evaluated in 31 bits. At shift 31 the intermediate 2^31 is lost, so ``round_bias[30]`` is never set and the output stage computes ``r = acc`` in place of ``acc + 2^30`` (section Filter). Every output whose accumulation has bit 30 set comes out one LSB low at ``OUT_SHIFT`` = 31: 2^30 gives 0 for 1, and -1 and -2^30 give -1 for 0. Release 1.1 decodes in 41 bits and is right. The locked bench's cases use shifts 17 to 20 only, and line and branch coverage cannot see a register bit that stays 0, so nothing caught it (design review H1).
+
+In the grade's netlist ``u_fir_out.round_bias[30]`` is an asynchronous-clear flop with a scan mux in front (``AO22x1``), and it already feeds bit 30 of both rounding adders. The mux's functional input is ``Q & !last_step``, which is 0 from reset on.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The RTL fix decodes the bias in 32 bits (``grade21/rtl.patch``, on top of the grade's patch). In the netlist only the functional input of the scan mux changes, to
+
+``D = last_step ? (last_shift == 31) : Q``
+
+While ``last_step`` is high the old input is 0, so the new input is the old one ORed with ``last_step & last_shift == 31``. The grade's decode of the other bias bits already holds ``last_step & last_shift[4]`` (read for bias bits 15 to 29), ``last_shift[3] & last_shift[2]`` (bits 11 to 14 and 27 to 29), ``last_shift[1]`` and ``last_shift[0]`` on nets beside the output stage, so five spare gates suffice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``spare_023_nand2``
+     - ``last_step & last_shift[4]`` (``_14364_``), ``last_shift[3] & last_shift[2]`` (``_14357_``)
+     - ``eco_bias30_upper_n``
+   * - ``spare_012_nand2``
+     - ``last_shift[1]`` (``_14335_``), ``last_shift[0]`` (``_14330_``)
+     - ``eco_bias30_lower_n``
+   * - ``spare_012_nor2``
+     - ``eco_bias30_upper_n``, ``eco_bias30_lower_n``
+     - ``eco_bias30_set``, high at the last step of a shift-31 output
+   * - ``spare_001_nor2``
+     - ``Q & !last_step`` (``_14383_``, the old input), ``eco_bias30_set``
+     - ``eco_bias30_next_n``
+   * - ``spare_001_inv``
+     - ``eco_bias30_next_n``
+     - ``eco_bias30_next``, on the scan mux's ``A1``
+
+Groups 001 and 012 lie beside the flop and group 023 beside the decode. The ECO (``grade21/metal_eco.tcl``, settings in ``grade21/eco_settings.tcl``) frees the five spares' inputs from their tie cells, connects them, and routes only the eight nets that gained or lost a pin and the five new ones. No cell is added, removed, moved or resized, fill included, and the scan mux keeps its place on its chain, so the chain order stands. The new path is one core cycle from the ``last_shift`` and ``last_step`` registers, as the other bias bits' paths are.
+

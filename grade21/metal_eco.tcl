@@ -170,13 +170,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 set endpoint [get_pins "u_fir_out.round_bias\\\[30\\\]\$_DFFE_PP0P_/D"]
 set paths [open $report_dir/eco_paths.rpt w]
 foreach {scene delay} {func_slow max func_fast min} {
-    puts $paths [sta::with_output_to_variable text {
+    sta::with_output_to_variable text {
         report_checks -scenes $scene -path_delay $delay -through [get_pins "$eco_target_mux/$eco_target_pin"] \
             -format full_clock_expanded -fields {slew cap input_pins} -digits 1
-    }]
+    }
+    puts $paths $text
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    set path [lindex [find_timing_paths -scenes $scene -path_delay $delay \
+        -through [get_pins "$eco_target_mux/$eco_target_pin"] -to $endpoint] 0]
+    puts [format "eco: round_bias\[30\] %s slack %.1f ps at %s through the new input" $check [get_property $path slack] $scene]
     set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -to $endpoint] 0]
-    puts [format "eco: round_bias\[30\] %s slack %.1f ps at %s" \
-        [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $path slack] $scene]
+    puts [format "eco: round_bias\[30\] %s slack %.1f ps at %s, worst, from %s" $check [get_property $path slack] $scene \
+        [get_full_name [get_property $path startpoint]]]
 }
 close $paths
 foreach scene $scenes {

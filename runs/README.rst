@@ -276,6 +276,36 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,725
      - SIGNOFF PASS with record, 18 of 18 steps; ECO DEF equal to S8's
+   * - F1
+     - 0f38287
+     - the rounding case on releases 1.1, 2.0 and 2.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.1 and 2.1 pass, 2.0 fails on 9 outputs at shift 31
+   * - E3
+     - 73cc858
+     - metal-only ECO on the grade's final database
+     - flow +6.3 / +22.8 / +19.5 (sign-off +7.4)
+     - 0
+     - flow +3.9 (FF, clk_div4; sign-off +9.85)
+     - 0
+     - 0
+     - 6,447
+     - 42,832; 5 spares used, 13 nets routed
+   * - S12
+     - cfb6bc6
+     - sign-off of release 2.1 (``make grade21-signoff`` with ``--record``)
+     - sign-off +7.4 ps setup
+     - 0
+     - +9.85 (FF)
+     - 0
+     - 0
+     - 6,447
+     - SIGNOFF PASS, 30 checks, 24 of 24 steps; frozen base layers, cells_* 0, nets_rerouted 13
 
 Records:
 
@@ -305,3 +335,7 @@ Records:
 - S9, the sign-off of speed grade 2.0, with the clock reports, the spare report and the worst-path table: ``s9_grade_signoff.rst``
 - S10, the release run of speed grade 2.0, with the clock reports, the spare report and the worst-path table: ``s10_release_grade_2_0.rst``
 - S11, release 1.1 signed off again by ``make signoff`` beside the grade: ``s11_release_1_1_beside_grade.rst``
+- F1, the rounding case on releases 1.1, 2.0 and 2.1, and the lines that fail on 2.0: ``f1_round_case_on_grade_2_0.rst``
+- E3, the metal-only ECO of release 2.1: ``e3_metal_eco.rst``
+- K5, the checks added for release 2.1 seen to fail: ``k5_checks_seen_to_fail.rst``
+- S12, the sign-off of release 2.1: ``s12_grade21_signoff.rst``

@@ -31,3 +31,19 @@ myna_gbf-grade,setup_slack_ns,0.007396
 myna_gbf-grade,synth_cells,35136
 myna_gbf-grade,timed_endpoints,28053
 myna_gbf-grade,wire_length_um,228755
+myna_gbf-grade21,bench_cycles_per_sample,9.155
+myna_gbf-grade21,bench_latency_cycles,26
+myna_gbf-grade21,bench_regen_cycles,329
+myna_gbf-grade21,cell_area_um2,6447.39
+myna_gbf-grade21,core_area_um2,14371.2
+myna_gbf-grade21,die_area_um2,15448.5
+myna_gbf-grade21,excepted_endpoints,24
+myna_gbf-grade21,exceptions,11
+myna_gbf-grade21,hold_slack_ns,0.00985
+myna_gbf-grade21,max_delays_ns,0.8138
+myna_gbf-grade21,period_ns,0.8138
+myna_gbf-grade21,power_mw,84.045
+myna_gbf-grade21,setup_slack_ns,0.007396
+myna_gbf-grade21,synth_cells,35013
+myna_gbf-grade21,timed_endpoints,28053
+myna_gbf-grade21,wire_length_um,228823

@@ -1,25 +1,30 @@
 # Myna-GBF
 
-Myna-GBF is the guard-band receive filter of one receive antenna in a subband-full-duplex radio unit. It takes the 100 MHz carrier as 16-bit complex samples at 122.88 Msps, removes everything but the uplink subband with a 64-tap polyphase decimate-by-2 FIR, and returns the subband at 61.44 Msps. Once per downlink slot it regenerates the filter coefficients from the downlink leakage that the radio unit's FFT block reports, and swaps them in at a slot boundary. It is built in ASAP7 at 1.125 GHz (release 1.1) and at 1.2288 GHz (speed grade 2.0), with on-block 2:1 and 4:1 clock dividers, 13 SRAMs and about 39,000 to 43,000 instances, and is hardened flat as one level, `myna_gbf`.
+Myna-GBF is the guard-band receive filter of one receive antenna in a subband-full-duplex radio unit. It takes the 100 MHz carrier as 16-bit complex samples at 122.88 Msps, removes everything but the uplink subband with a 64-tap polyphase decimate-by-2 FIR, and returns the subband at 61.44 Msps. Once per downlink slot it regenerates the filter coefficients from the downlink leakage that the radio unit's FFT block reports, and swaps them in at a slot boundary. It is built in ASAP7 at 1.125 GHz (release 1.1) and at 1.2288 GHz (the speed grade, now release 2.1), with on-block 2:1 and 4:1 clock dividers, 13 SRAMs and about 39,000 to 43,000 instances, and is hardened flat as one level, `myna_gbf`.
 
 ![Floorplan of the signed-off layout](doc/layout_floorplan.png)
 
 The picture is the signed-off layout of release 1.1 from runs S7 and S8: the outline, the SRAMs (light green), the standard-cell placement (grey), the pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the eight coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. The routed layout with every signal wire is [doc/layout.png](doc/layout.png). Both pictures are made by `make layout-floorplan` and `make layout-routed`.
 
-**Status: release 1.1 and speed grade 2.0, both signed off.**
+**Status: release 1.1 and release 2.1, the current speed grade, both signed off. Speed grade 2.0 is superseded by 2.1: it has an erratum at `OUT_SHIFT` = 31.**
 
 - Release 1.1 is commit de81cd9, a functional ECO on the routed layout of release 1.0 (commit ac48026, signed off by run S6). Run S8, `make signoff` from a clean checkout of de81cd9 with an empty build folder, rebuilt release 1.0 to the byte, made the ECO and gave SIGNOFF PASS with all 31 applicable checks. Its record is [runs/s8_release_1_1.rst](runs/s8_release_1_1.rst).
-- Speed grade 2.0 runs clk_core at 1.2288 GHz (813.8 ps) in the outline and pins of release 1.1, so that the chip can take it into the same slot. It is a new layout of release 1.1's function with a third multiplier stage. Run S9 (`make grade-signoff` with `--record`) gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the goal on the period and the frozen pins, pin order and outline against release 1.1's final DEF included, and all 19 steps passed. Speed grade 2.0 is commit 4a9f088. Run S10, `make grade-signoff` from a clean checkout of 4a9f088 with an empty build folder, rebuilt releases 1.0 and 1.1 (release 1.1's final DEF equal to S8's) and the grade, whose final DEF equals S9's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against the grade's rows included; all 19 steps passed. Its record is [runs/s10_release_grade_2_0.rst](runs/s10_release_grade_2_0.rst). In the same checkout, `make signoff` then signed off release 1.1 again, with the same final DEF as S8 and its record check against release 1.1's rows (run S11). The commits after 4a9f088 add only run records, this status, one sentence of the specification, and a bad-input case for the spare report.
+- Speed grade 2.0 runs clk_core at 1.2288 GHz (813.8 ps) in the outline and pins of release 1.1, so that the chip can take it into the same slot. It is a new layout of release 1.1's function with a third multiplier stage. Run S9 (`make grade-signoff` with `--record`) gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the goal on the period and the frozen pins, pin order and outline against release 1.1's final DEF included, and all 19 steps passed. Speed grade 2.0 is commit 4a9f088. Run S10, `make grade-signoff` from a clean checkout of 4a9f088 with an empty build folder, rebuilt releases 1.0 and 1.1 (release 1.1's final DEF equal to S8's) and the grade, whose final DEF equals S9's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against the grade's rows included; all 19 steps passed. Its record is [runs/s10_release_grade_2_0.rst](runs/s10_release_grade_2_0.rst). In the same checkout, `make signoff` then signed off release 1.1 again, with the same final DEF as S8 and its record check against release 1.1's rows (run S11).
+- Release 2.1 is speed grade 2.0 with its rounding at `OUT_SHIFT` = 31 mended by a metal-only ECO on the grade's routed database: five spare gates and 13 nets, no cell added, removed, moved or resized. Run S12 (`make grade21-signoff` with `--record`) rebuilt releases 1.0, 1.1 and 2.0, held the grade's sources to 4a9f088 and its final DEF to S10's, made the ECO and gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the base layers, pins, pin order and outline frozen against the grade's final DEF; all 24 steps passed. Its record is [runs/s12_grade21_signoff.rst](runs/s12_grade21_signoff.rst).
 
 ![Floorplan of the speed grade's signed-off layout](doc/grade_layout_floorplan.png)
 
-The picture above is speed grade 2.0 from run S9, drawn as the one at the top: the SRAMs, the pins and the grid stand where release 1.1 has them, and the slices are fuller. The grade's routed layout is [doc/grade_layout.png](doc/grade_layout.png) (`make grade-pictures`).
+The picture above is speed grade 2.0 from run S9, drawn as the one at the top: the SRAMs, the pins and the grid stand where release 1.1 has them, and the slices are fuller. The grade's routed layout is [doc/grade_layout.png](doc/grade_layout.png) (`make grade-pictures`), and release 2.1's is [doc/grade21_layout.png](doc/grade21_layout.png), from run S12.
+
+![The ECO of release 2.1](doc/grade21_eco.png)
+
+The picture above is the south-west corner of release 2.1's layout from run S12 (x 8 to 28 um, y 3 to 33 um), with the 13 nets that the ECO drew or redrew and the five spares that it used in green: the two NAND2 beside the decode at the top, the NOR2 of group 012 in the middle, and the NOR2 and inverter of group 001 beside `round_bias[30]` at the bottom (`make grade21-pictures`).
 
 ## Targets and results
 
-Release 1.1's figures are from runs S7 and S8, which made the same layout; the grade's from run S9. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of each release run's record ([release 1.1](runs/s8_release_1_1.rst#worst-paths), [grade 2.0](runs/s10_release_grade_2_0.rst#worst-paths)), which `make worst-paths` and `make grade-worst-paths` write in the sign-off's own timer.
+Release 1.1's figures are from runs S7 and S8, which made the same layout; release 2.1's from run S12. Speed grade 2.0's are in its records (runs S9 and S10): they are release 2.1's but for the spares used, since the ECO changed no slack, power or drop figure in this table. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of each release run's record ([release 1.1](runs/s8_release_1_1.rst#worst-paths), [grade 2.0](runs/s10_release_grade_2_0.rst#worst-paths)), which `make worst-paths`, `make grade-worst-paths` and `make grade21-worst-paths` write in the sign-off's own timer; release 2.1's differs from 2.0's only by 0.04 ps in two hold rows.
 
-| Target | Limit | Release 1.1 | Speed grade 2.0 |
+| Target | Limit | Release 1.1 | Release 2.1 (speed grade) |
 |---|---|---|---|
 | clk_core period (clk_div2, clk_div4) | | 888.9 ps (1,777.8, 3,555.6) | 813.8 ps (1,627.6, 3,255.2) |
 | Setup at SS (0.63 V, 100 C), 5% OCV | 25/45/85 ps uncertainty | +29.7 ps | +7.4 ps (sample input port) |
@@ -35,13 +40,14 @@ Release 1.1's figures are from runs S7 and S8, which made the same layout; the g
 | MAC slices | 6 to 9, 8 planned | 8 | 8 |
 | Instances | about 50,000 | 37,151 cells and 13 SRAMs, plus 2,117 taps | 42,832 cells (588 spare) and 13 SRAMs, plus taps |
 | Outline (`die_area_um2` goal) | at most 15,450 um2 | 15,449 um2, 152.17 x 101.52 um | the same, by the frozen check |
-| Spare cells for metal-only changes | about 1% of cell area | none | 98 groups of six cells, 0.98%, within 30.6 um of any point |
+| Spare cells for metal-only changes | about 1% of cell area | none | 98 groups of six cells, 0.98%, within 30.6 um of any point; 5 used by the ECO, 95 groups whole |
 | Signals on M7 and below, M8 and M9 power only | | as limited | as limited |
+| Rounding at every output shift | r = acc + 2^(s-1), s from 0 to 31 | as specified | as specified (2.0 truncates at 31) |
 | DRC, LVS | as a stock block | pass (see below) | pass |
 
 Power at the typical corner on the workload run, and the SRAM powers in it:
 
-| | Release 1.1 (S8) | Speed grade 2.0 (S9) |
+| | Release 1.1 (S8) | Release 2.1 (S12), as speed grade 2.0 (S9) |
 |---|---|---|
 | Total | 76.6 mW | 84.0 mW |
 | SRAMs | 61.8 mW: 39.8 mW from the kit's SRAM Liberty and 22.0 mW of the specification's estimates, which the sign-off adds to each instance | 65.3 mW: 43.3 mW from the kit's SRAM Liberty and 22.0 mW of the specification's estimates |
@@ -110,6 +116,10 @@ Release 1.1 is signed off at full size in both modes (`func`, `shift`) by the `s
 
 ## Speed grade 2.0
 
+Speed grade 2.0 is superseded by release 2.1 (below).
+
+**Erratum.** At `OUT_SHIFT` = 31 speed grade 2.0 truncates instead of rounding: bias bit 30 is never set, so every output whose accumulation has bit 30 set comes out one LSB low (accumulation 2^30 gives 0 for 1, and -1 or -2^30 give -1 for 0). Every other shift rounds as specified. Release 2.1 corrects it in the same layout, and a chip that holds 2.0 must not use shift 31 (interface, section Erratum of speed grade 2.0).
+
 ### What changed and why
 
 clk_core runs at 1.2288 GHz (813.8 ps), ten core cycles per input sample at 122.88 Msps; clk_div2 at 614.4 MHz and clk_div4 at 307.2 MHz; scan_clk stays at 100 MHz. Every limit of the specification stands as written, port budgets included, so the grade has 75.1 ps less on every clk_core path and the sample inputs lose the whole 75.1 ps. Release 1.1's worst paths, moved by that cut, gave 185 failing clk_core endpoints (specification, section Speed grade 2.0, and design review rows G1 to G6). The RTL change, a patch on release 1.1's ([grade/rtl.patch](grade/rtl.patch)):
@@ -140,11 +150,48 @@ Speed grade 2.0 is signed off at full size in both modes by the `signoff` comman
 - Power (84.0 mW) and the static drop (2.52%) are upper bounds for the grade's operating point, because the locked bench's workload runs at 9.155 cycles a sample (review G6).
 - Four mutants survive on the grade's RTL; the new one (`mul3_valid` stuck at 1 in slice 0's finish condition) needs an abort that no specified input can make. The bench is locked for the grade, so no test was added ([tb/README.rst](tb/README.rst), Surviving mutants).
 
+## Release 2.1
+
+### What changed and why
+
+Speed grade 2.0's RTL patch decodes the rounding bias as `(31'd1 << last_shift) >> 1`, which is evaluated in 31 bits, so at shift 31 bias bit 30 is never set (the erratum above; design review H1). Release 1.1 decodes in 41 bits and is right. The locked bench's cases use shifts 17 to 20 only, and coverage cannot see a register bit that stays 0. A new bench case, `round_shift`, steps the shift through 31, 30, 0, 1 and 31 across slot boundaries with accumulations set exactly; it fails on 2.0's RTL on the nine outputs with bit 30 set at shift 31 and passes on 1.1's and 2.1's (run F1). It is a test patch in [eco/](eco/round_shift_tb.patch), so the locked bench and cases stay as they are. Unit comparisons of the output stage and the slice against release 1.1, over every shift with operands s + 16 bits wide, fail on 2.0's output stage at shift 31 and found no other difference ([tests/units](tests/units/README.rst)).
+
+The RTL fix decodes the bias in 32 bits, as a patch on the grade's ([grade21/rtl.patch](grade21/rtl.patch)). `rtl/`, `grade/` and the grade's flow patch are unchanged, so releases 1.0, 1.1 and 2.0 rebuild from the same checkout.
+
+### How it was made
+
+A metal-only ECO on the grade's routed database ([grade21/metal_eco.tcl](grade21/metal_eco.tcl), with the spares and nets named in [grade21/eco_settings.tcl](grade21/eco_settings.tcl)), as a chip team does once the base masks exist. The functional input of `round_bias[30]`'s scan mux becomes `last_step ? (last_shift == 31) : Q`. It shares four decode nets of the other bias bits and the old input, so five spares suffice: `spare_023_nand2`, `spare_012_nand2`, `spare_012_nor2`, `spare_001_nor2` and `spare_001_inv` (specification, section Release 2.1). Only their used inputs leave the tie, and only the nets that changed are routed. The first attempt met timing, hold and routing (run E3): the new path has +229.2 ps of setup at SS and +93.8 ps of hold at FF, and every other slack of the grade stands. No repair buffer was needed.
+
+| ECO figure (sign-off's frozen check) | Value |
+|---|---|
+| cells_added | 0 |
+| cells_removed | 0 |
+| cells_resized | 0 |
+| cells_moved | 0 |
+| nets_rerouted | 13 (5 new, 5 shared nets with a new load, 3 tie nets that lost loads) |
+
+### What the chip takes again, and what stays
+
+The chip takes the new netlist, SPEF, GDS and timing models (`make grade21-views`, into `build/grade21/views`). The LEF abstract equals 2.0's byte for byte (`make grade21-abstract-check`), and so do the pins, pin order and outline by the frozen check. The constraints, the chip-side constraints, the latency and the integration notes are speed grade 2.0's. Only metal and via masks change against 2.0: every cell, fill included, keeps its master and place.
+
+### Signed off
+
+Release 2.1 is signed off at full size in both modes by the `signoff` command with the specification's limits and the configuration `signoff/myna_gbf_grade21.toml` (name `myna_gbf-grade21`, its own rows in `runs/signoff.csv`): the locked bench with the new case on 2.1's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence with 2.1's synthesis, setup and hold at SS and FF, clocks, placement, routing, grid and static drop, DRC and LVS, the goals (the period at most 0.8138 ns among them), and the frozen base layers, pins, pin order and outline against the grade's final DEF. The project's own checks passed in the same run: the base check of the grade, the equivalence checker's proof of the final netlist against 2.1's RTL, the rounding case on releases 1.1, 2.0 and 2.1, the unit comparisons, floorplan and scan rules on the final database, clock skew and insertion at SS and FF in both modes, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the pictures, the views and their check, the abstract against 2.0's, the chip-side constraints and the worst-path table.
+
+### Open, or resting on estimates
+
+- Every item of speed grade 2.0 below stands for 2.1: the thin sample-input margins (+7.4 ps setup, +9.9 ps hold), the power and drop as upper bounds, the four surviving mutants, and release 1.1's items.
+- The equivalence checker needs 2.1's own synthesis stages as hints. With the grade's it found nothing in 30 minutes, and on the grade's netlist against 2.1's RTL it ended with no answer (exit 2) rather than a counterexample (run K5), so it fails on that fault without naming it.
+- The unit comparison of the slice gives 2.1's slice its cascade input one cycle after release 1.1's, as the grade's slice chain delivers it, tests slice 0 only and runs two-state in CI.
+- The rounding case was not run at 6 or 7 slices or in the four-state simulator.
+
 ## RTL freeze
 
 The RTL was frozen with the outline: the die is 152.17 um wide and 101.52 um high (core 147.85 x 97.20 um, 2,738 sites by 360 rows). It changed once before release 1.0, with a failing test as its reason (run S4, commit 41fea71), and once as the ECO of release 1.1, again with failing tests as its reason. The ECO's synthesis gives 31,428 standard cells with 4,798 um2 of cell area and 2,378 um2 of SRAMs.
 
 Speed grade 2.0 changes the RTL as a patch on release 1.1's ([grade/rtl.patch](grade/rtl.patch)), so that `rtl/` stays that of releases 1.0 and 1.1. Its synthesis at 813.8 ps gives 35,136 standard cells with 5,285 um2 of cell area and 7,093 flops, a starting utilization of 58.1% in the frozen outline.
+
+Release 2.1 changes one line of the grade's RTL, as a patch on the grade's patch ([grade21/rtl.patch](grade21/rtl.patch)), and its layout only by metal. Its own synthesis (35,013 cells) serves the sign-off's equivalence check and the proof's hints; the layout keeps the grade's netlist.
 
 Records of every run that decided something are in [runs/](runs/README.rst).
 
@@ -165,12 +212,14 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's unit checks, checks the committed test cases against their generator, runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the patched sources of release 1.1, synthesizes release 1.0, places it, proves the placed netlist equal to the RTL, flushes every scan chain in simulation, runs the early sign-off on the placed design, checks the floorplan, synthesizes release 1.1 and checks the crossing table. For speed grade 2.0 it then runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the grade's RTL, takes the grade's layout through synthesis, floorplan and placement with its spare cells, checks that floorplan, runs the early sign-off on it and checks the crossing table on the grade's synthesis. It ends with a line `N passed, M failed`.
+It runs the model's unit checks, checks the committed test cases against their generator, runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the patched sources of release 1.1, synthesizes release 1.0, places it, proves the placed netlist equal to the RTL, flushes every scan chain in simulation, runs the early sign-off on the placed design, checks the floorplan, synthesizes release 1.1 and checks the crossing table. For speed grade 2.0 it then runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the grade's RTL, takes the grade's layout through synthesis, floorplan and placement with its spare cells, checks that floorplan, runs the early sign-off on it and checks the crossing table on the grade's synthesis. For release 2.1 it plays the rounding case on releases 1.1, 2.0 and 2.1, runs the unit comparisons and their bad inputs, and runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on 2.1's RTL. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds release 1.0 to GDS, checks it against the release commit and the release run's DEF, makes the ECO of release 1.1, runs the project's own checks (crossing table, equivalence of the ECO's netlist with the patched RTL, floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift through every chain of the routed netlist, pictures, views and their check, chip-side constraints), then the whole sign-off run, checks its verdict line and writes the worst-path table. It needs the repository's history, since the base check reads the release commit. It takes about 25 minutes on 15 cores.
 
-`make grade-signoff` rebuilds release 1.0 and release 1.1's ECO (whose final DEF the drop-in check reads), then speed grade 2.0 from synthesis to GDS, runs the project's own checks on it (crossing table, equivalence, floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift, spare report, pictures, views and their check, chip-side constraints), the whole sign-off run with `signoff/myna_gbf_grade.toml`, checks its verdict line and writes the worst-path table. Each release keeps its own rows in `runs/signoff.csv`: the sign-off's record check reads the rows whose name is the configuration's name, `myna_gbf` for release 1.1 and `myna_gbf-grade` for the grade.
+`make grade-signoff` rebuilds release 1.0 and release 1.1's ECO (whose final DEF the drop-in check reads), then speed grade 2.0 from synthesis to GDS, runs the project's own checks on it (crossing table, equivalence, floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift, spare report, pictures, views and their check, chip-side constraints), the whole sign-off run with `signoff/myna_gbf_grade.toml`, checks its verdict line and writes the worst-path table. `make grade21-signoff` rebuilds releases 1.0, 1.1 and 2.0, holds the grade's sources to commit 4a9f088 and its final DEF to the 2.0 release run's, synthesizes 2.1's RTL, makes the metal-only ECO, runs the project's own checks on it (equivalence, the rounding case on 1.1, 2.0 and 2.1, the unit comparisons, floorplan and scan, clock skew and insertion, Vt mix, four-state reset, counter saturation, scan shift, spare report, pictures, views and their check, the abstract against 2.0's, chip-side constraints), the whole sign-off run with `signoff/myna_gbf_grade21.toml`, checks its verdict line and writes the worst-path table. It needs the repository's history for both base checks. `make signoff` and `make grade-signoff` still sign off releases 1.1 and 2.0 with their release runs' final DEFs.
 
-Other targets: `make bench` (every bench run of release 1.0), `make eco-bench` (release 1.1), `make eco-synth`, `make eco-layout`, `make eco-base-check`, `make crossing-list`, `make bench-saturate`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` (release 1.0 GDS), `make views`, `make chip-check`, `make clock-report`, `make worst-paths`, `make layout-floorplan` and `make layout-routed`; for the grade `make grade-src`, `grade-bench`, `grade-synth`, `grade-place`, `grade-layout`, `grade-views`, `grade-chip-check`, `grade-clock-report`, `grade-worst-paths`, `grade-spare-report` and `grade-pictures`.
+Each release keeps its own rows in `runs/signoff.csv`: the sign-off's record check reads the rows whose name is the configuration's name, `myna_gbf` for release 1.1, `myna_gbf-grade` for speed grade 2.0 and `myna_gbf-grade21` for release 2.1.
+
+Other targets: `make bench` (every bench run of release 1.0), `make eco-bench` (release 1.1), `make eco-synth`, `make eco-layout`, `make eco-base-check`, `make crossing-list`, `make bench-saturate`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` (release 1.0 GDS), `make views`, `make chip-check`, `make clock-report`, `make worst-paths`, `make layout-floorplan` and `make layout-routed`; for the grade `make grade-src`, `grade-bench`, `grade-synth`, `grade-place`, `grade-layout`, `grade-views`, `grade-chip-check`, `grade-clock-report`, `grade-worst-paths`, `grade-spare-report` and `grade-pictures`; for release 2.1 `make grade21-src`, `grade21-bench`, `grade21-synth`, `grade21-base-check`, `grade21-layout`, `grade21-eq`, `grade21-views`, `grade21-abstract-check`, `grade21-spare-report`, `grade21-pictures`, `round-case` and `unit-compare`.
 
 `build/` holds all results and is not committed.
