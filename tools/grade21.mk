@@ -186,8 +186,19 @@ grade21-spare-report: grade21-src grade-flow
 	@mkdir -p $(GRADE21_PNR_DIR)/reports
 	$(GRADE21_MAKE) spare-report
 
+# The routed layout, and the ECO's corner of it with the changed nets and
+# the used spares highlighted
+GRADE21_ECO_NETS = eco_bias30_upper_n eco_bias30_lower_n eco_bias30_set eco_bias30_next_n eco_bias30_next \
+	_14364_ _14357_ _14335_ _14330_ _14383_
+GRADE21_ECO_CELLS = spare_023_nand2 spare_012_nand2 spare_012_nor2 spare_001_nor2 spare_001_inv
+
 grade21-pictures: grade21-src grade-flow
 	$(GRADE21_MAKE) layout-routed LAYOUT_PICTURE=doc/grade21_layout.png
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(GRADE21_PNR_DIR) PICTURE=$(GRADE21_PNR_DIR)/eco.png \
+		PICTURE_NETS="$(GRADE21_ECO_NETS)" PICTURE_CELLS="$(GRADE21_ECO_CELLS)" PICTURE_AREA="8 3 28 33" \
+		$(OPENROAD_EXE) -gui -no_splash -exit scripts/eco_picture.tcl > $(GRADE21_PNR_DIR)/logs/eco_picture.log 2>&1 \
+		|| (tail -n 30 $(GRADE21_PNR_DIR)/logs/eco_picture.log; exit 1)
+	$(MAGICK) $(GRADE21_PNR_DIR)/eco.png -resize 600x -colors 32 -strip doc/grade21_eco.png
 
 # SIGN-OFF
 grade21-signoff-function: grade21-src
