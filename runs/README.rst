@@ -306,6 +306,26 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 6,447
      - SIGNOFF PASS, 30 checks, 24 of 24 steps; frozen base layers, cells_* 0, nets_rerouted 13
+   * - S13
+     - c267c68
+     - release run of release 2.1 from a clean checkout (``make grade21-signoff``)
+     - sign-off +7.4 ps setup
+     - 0
+     - +9.85 (FF)
+     - 0
+     - 0
+     - 6,447
+     - SIGNOFF PASS with record, 31 checks, 24 of 24 steps; ECO DEF equal to S12's
+   * - S14
+     - c267c68
+     - ``make signoff`` and ``make grade-signoff`` in S13's clone
+     - sign-off +29.7 / +7.4 ps setup
+     - 0
+     - +12.3 / +9.85 (FF)
+     - 0
+     - 0
+     - 5,725 / 6,447
+     - both SIGNOFF PASS with record, 18 of 18 and 19 of 19 steps; DEFs equal to S8's and S10's
 
 Records:
 
@@ -339,3 +359,5 @@ Records:
 - E3, the metal-only ECO of release 2.1: ``e3_metal_eco.rst``
 - K5, the checks added for release 2.1 seen to fail: ``k5_checks_seen_to_fail.rst``
 - S12, the sign-off of release 2.1: ``s12_grade21_signoff.rst``
+- S13, the release run of release 2.1, with the clock reports, the spare report and the worst-path table: ``s13_release_2_1.rst``
+- S14, releases 1.1 and 2.0 signed off again beside release 2.1: ``s14_releases_beside_2_1.rst``
