@@ -22,6 +22,7 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/grade21.mk
 include tools/units.mk
+include tools/lowpower.mk
 
 # MODEL AND CASES
 
