@@ -139,6 +139,25 @@ lowpower-pictures: lowpower-src lowpower-flow
 	$(LOWPOWER_MAKE) layout-routed LAYOUT_PICTURE=doc/lowpower_layout.png
 	$(LOWPOWER_MAKE) layout-floorplan FLOORPLAN_PICTURE=doc/lowpower_layout_floorplan.png
 
+# POWER BY GROUP
+# The sign-off's per-instance power split into SRAMs by kind, flops, clock
+# cells and other logic, with each SRAM clock pin's toggle rate. Release
+# 1.1's comes from a power run of its own sign-off configuration on its
+# final layout, release 1.2's from its sign-off.
+POWER_SPLIT_DIR := $(BUILD)/power_split
+POWER_RUN_1.1 := $(BUILD)/signoff/release_1_1_power
+
+.PHONY: power-split-1.1 power-split-1.2
+power-split-1.1: eco-layout
+	$(SIGNOFF) run $(CONFIG) --only power --out $(POWER_RUN_1.1) > $(POWER_SPLIT_DIR).1.1.log 2>&1 \
+		|| (tail -n 20 $(POWER_SPLIT_DIR).1.1.log; exit 1)
+	@mkdir -p $(POWER_SPLIT_DIR)
+	$(PYTHON) scripts/power_split.py $(POWER_RUN_1.1) --csv $(POWER_SPLIT_DIR)/release_1_1.csv
+
+power-split-1.2:
+	@mkdir -p $(POWER_SPLIT_DIR)
+	$(PYTHON) scripts/power_split.py $(BUILD)/signoff/$(TOP)-lowpower --csv $(POWER_SPLIT_DIR)/release_1_2.csv
+
 # SIGN-OFF
 lowpower-signoff-function: lowpower-src
 	$(SIGNOFF) run $(LOWPOWER_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/lowpower_function
