@@ -17,6 +17,8 @@ UNIT_THREADS ?= 4
 UNIT_PATCHES_1.1 := eco/rtl.patch eco/tb.patch
 UNIT_PATCHES_2.0 := $(UNIT_PATCHES_1.1) grade/rtl.patch
 UNIT_PATCHES_2.1 := $(UNIT_PATCHES_2.0) grade21/rtl.patch
+UNIT_PATCHES_1.2 := $(UNIT_PATCHES_1.1) lowpower/rtl.patch
+UNIT_PATCHES_1.2-naive := $(UNIT_PATCHES_1.2) lowpower/naive_fill.patch
 
 UNIT_SLICE_MODELS := rtl/models/fakeram7_64x21.v tb/asap7_cell_models.v
 UNIT_VERILATE := $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(UNIT_THREADS) \
@@ -28,7 +30,7 @@ UNIT_VERILATE := $(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-s
 UNIT_BAD_CARRY := s/high_1  = a\[39:20\] + b\[39:20\] + 20'd1;/high_1  = \&high_0 ? high_0 : high_0 + 20'd1;/
 UNIT_BAD_STAGE := s/mul3_first      <= mul2_first;/mul3_first      <= mul1_first;/
 
-.PHONY: unit-compare unit-compare-bad
+.PHONY: unit-compare unit-compare-bad unit-compare-coef unit-compare-coef-bad
 
 # $(call unit_compare,NAME,RELEASE,UNITS,EXPECTED,SLICE_SED) compares the
 # UNITS of RELEASE with release 1.1's in $(UNITS_DIR)/NAME. EXPECTED is
@@ -92,3 +94,13 @@ unit-compare-bad:
 	$(call unit_compare,2.0,2.0,fir_out,fail,)
 	$(call unit_compare,2.0-carry,2.0,mac_slice,fail,$(UNIT_BAD_CARRY))
 	$(call unit_compare,2.0-stage,2.0,mac_slice,fail,$(UNIT_BAD_STAGE))
+
+# Release 1.2's slice beside release 1.1's, with the same timing, over
+# random coefficient writes, bank swaps, settings, aborts and resets
+unit-compare-coef:
+	$(call unit_compare,1.2,1.2,coef_slice,pass,)
+
+# Release 1.2's slice with the naive fill of its review (valid after any
+# eight fill writes, and any write clears), which must fail
+unit-compare-coef-bad:
+	$(call unit_compare,1.2-naive,1.2-naive,coef_slice,fail,)
