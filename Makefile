@@ -23,6 +23,7 @@ include tools/grade.mk
 include tools/grade21.mk
 include tools/units.mk
 include tools/lowpower.mk
+include tools/coef_case.mk
 
 # MODEL AND CASES
 

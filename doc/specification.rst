@@ -626,3 +626,85 @@ While ``last_step`` is high the old input is 0, so the new input is the old one 
 
 Groups 001 and 012 lie beside the flop and group 023 beside the decode. The ECO (``grade21/metal_eco.tcl``, settings in ``grade21/eco_settings.tcl``) frees the five spares' inputs from their tie cells, connects them, and routes only the eight nets that gained or lost a pin and the five new ones. No cell is added, removed, moved or resized, fill included, and the scan mux keeps its place on its chain, so the chain order stands. The new path is one core cycle from the ``last_shift`` and ``last_step`` registers, as the other bias bits' paths are.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function at 1.125 GHz with less power, as a new layout in release 1.1's outline, pins and pin order. Function, register map, interface, latency (25 core cycles), throughput (9.155 core cycles a sample) and every limit of release 1.1 stand. The RTL is release 1.1's with the changes below, kept as a patch (``lowpower/rtl.patch``), so that ``rtl/`` stays that of the releases before it, and the layout scripts are release 1.1's with ``lowpower/flow.patch``.
+
+The chip carries four instances, so the block's power counts four times. In release 1.1 the kit's SRAM Liberty charges about 1.35 pJ on each edge of each SRAM clock pin, whatever ``ce_in`` does, and every SRAM clock pin toggles in nearly every cycle of its domain. SRAM clock pins that stop are what saves power.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the 15 SRAM clock pins (13 SRAMs, the history SRAMs with a read and a write clock) has its own clock gate, in the SRAM's wrapper, enabled only in the cycles in which that port reads or writes. The enable is the port's own enable (``ce_in``, ``ren_in`` or ``wen_in``), which comes from registers through a few gates. The gate is fed from the ungated clock of its domain, not from the slice's root gate, since its enable already implies activity. In the RTL it is the project's clock gate wrapper with the smallest cell (``ICGx1``). An ``ICGx1`` driving a 25 fF SRAM clock pin gives about 291 ps of transition at SS, over the SRAM's limit of 227 ps, so the layout takes each one to ``ICGx4`` and places it just outside the SRAM's halo in front of its clock pin (design review J1). The SRAM clock pin is then the sink that the tree balances, through the gate.
+
+Coefficient register
+~~~~~~~~~~~~~~~~~~~~
+
+Each slice keeps the eight taps of one (bank, setting), 21 bits each with the parity bit, in a register with a valid bit and the (bank, setting) that it holds, its tag. A read whose step has the tag while the register is valid is served from the register, and the SRAM is not enabled, so its clock pin stays still. Otherwise the SRAM is read. The tap goes into the coefficient hold register in the same cycle either way, so the slice's timing and every output are those of release 1.1.
+
+- A fill belongs to one output. It starts only at the output's first tap read (the first read of its first pass), takes that output's tag, and writes each tap that is read from the SRAM under that tag. The register becomes valid only after all eight taps are written and no clear came in between. A read under another tag ends the fill.
+- A clear ends a fill in progress and wins over a set in the same cycle. A core reset and an abort clear. A write into the slice's SRAM (regenerator or direct write) clears only when it addresses the bank of the tag while the register is valid or filling, in the cycle in which the SRAM is written. Writes into the shadow bank during traffic therefore cause no refill, and a bank swapped back after it was rewritten as the shadow bank is never served stale (design review J2).
+- A tap is written from the hold register in the second cycle after its read, so that the SRAM's read data drives only the hold register, as in release 1.1. Two reads of a slice are at least two cycles apart, so no read comes before the tap is written.
+
+Parity faults
+~~~~~~~~~~~~~
+
+Parity is checked on every use of a tap, from the register or the SRAM, as in section Coefficients. A word with bad parity in the SRAM is therefore reported at the fill that reads it and at every later use of its copy. This is how faults are injected (a direct write with bit 30 set), so injected faults are reported as in release 1.1. An upset in the SRAM array after a fill is not seen while the copy is valid: it is reported at the next fill of that (bank, setting), after the next swap, setting change, write into the bank, abort or core reset (design review J3).
+
+Register group gates
+~~~~~~~~~~~~~~~~~~~~
+
+Groups of 16 or more flops whose enable is high in fewer than about half the cycles get their own gates: each slice's sample register (128 flops, loaded in one cycle of each step), the two halves of its cascade register (40 flops each, loaded once an output), and each of its eight taps (21 flops, loaded once a fill). Like the SRAM gates these are fed from the slice's ungated clock, so that no register sits behind two gates and the core tree keeps one gate level. The slice's root gate stays, and its enable also covers an abort and a pending tap write. Every gate has ``scan_en`` as its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Clock
+     - Enable
+   * - Slice root gate (release 1.1)
+     - 8
+     - clk_core
+     - slice busy, abort or tap write pending
+   * - Coefficient SRAM
+     - 8
+     - clk_core
+     - SRAM read (register missed) or write
+   * - History SRAM write and read clocks
+     - 4
+     - clk_core
+     - ``wen_in``, ``ren_in``
+   * - Averager SRAMs
+     - 2
+     - clk_div4
+     - ``ce_in``
+   * - Shape SRAM
+     - 1
+     - clk_div2
+     - ``ce_in``
+   * - Tap registers
+     - 64
+     - clk_core
+     - tap write from the hold register
+   * - Sample registers
+     - 8
+     - clk_core
+     - step count 1
+   * - Cascade registers, I and Q
+     - 16
+     - clk_core
+     - ``finish_i``, ``finish_q``
+   * - Averager, regenerator, registers (release 1.1)
+     - 3
+     - clk_div4, clk_div2, clk_div2
+     - as in release 1.1
+
+That is 103 new gates and 114 in all.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The trial synthesis, mapped to scan flops by the floorplan, gives 32,588 standard cells (5,200 um2) and 7,800 flops, and 5,867 um2 of standard cells at the scan flops' area, so the starting utilization in the frozen outline is 57.9% (release 1.1: 31,428 cells, 6,256 flops, 54.0%; speed grade 2.0: 58.1%). The floorplan check holds the start to 58% (design review J4). The outline, macro placement, slice columns, power grid and pins are release 1.1's, sized from release 1.0's areas as for the speed grade, and the layout carries the grade's spare cells (96 groups, 0.94% of the cell area).

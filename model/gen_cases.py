@@ -4,6 +4,7 @@ import math
 import random
 import sys
 import tempfile
+from dataclasses import dataclass
 from pathlib import Path
 
 sys.dont_write_bytecode = True
@@ -861,6 +862,341 @@ def build_round_shift(probe):
     return stimulus
 
 
+# Coefficient register case. Release 1.2 keeps the eight taps of one (bank,
+# setting) of each slice in a register, so the case places every event that
+# must clear that copy, or must leave it, before outputs that a stale or
+# mixed copy would change. Bank 1 holds settings 1 and 2 at first, with one
+# tap of setting 2 written with inverted parity.
+COEF_SPLIT_SETTING = 1
+COEF_SETTING = 2
+COEF_BAD_TAP = 21
+COEF_GAP = 44                  # samples of the split output, whose slice 0 waits between its passes
+COEF_WRITE_AFTER = 22          # direct write into slice 0, after the split output's first sample
+# The specification leaves the write's path free, so the window is taken
+# from the RTL: slice 0's first pass reads until 18 cycles after the first
+# sample's event and its second from 5 after the second's, and a direct
+# write lands in slice 0 about 11 cycles after its event.
+COEF_WRITE_WINDOW = (12, 16)   # after the first sample, before the second
+COEF_RESET_AFTER = 30          # core reset, after the first sample of an open pair
+COEF_DIV2_AFTER = 250          # clk_div2 reset, after the triggering report
+COEF_SHOWING = 4               # outputs that must show each stale or mixed copy
+
+
+@dataclass
+class CoefficientUse:
+    bank: int
+    setting: int
+    coefficients: list
+    first: int
+    second: int
+    words: list
+    m: int
+    shift: int
+    data: int
+
+    def output(self, coefficients=None):
+        return model.fir_output(self.words, self.m, coefficients or self.coefficients, self.shift)
+
+
+class CoefficientProbe(model.Model):
+    """The reference model, keeping the coefficients of every output and what each reset met."""
+
+    def __init__(self):
+        super().__init__(SLICES)
+        self.used = []
+        self.resets = []
+        self.abandons = []
+        self.regen_started = None
+        self.first_sample = None
+
+    def _sample(self, cycle, event):
+        pair = self.open_pair
+        self.first_sample = pair[0] if pair else None
+        count = self.totals["abandoned_pairs"]
+        super()._sample(cycle, event)
+        if self.totals["abandoned_pairs"] > count:
+            self.abandons.append(pair[0])
+
+    def _slot(self, cycle, event):
+        pair = self.open_pair
+        count = self.totals["abandoned_pairs"]
+        super()._slot(cycle, event)
+        if self.totals["abandoned_pairs"] > count:
+            self.abandons.append(pair[0])
+
+    def _output(self, cycle, m, tag):
+        super()._output(cycle, m, tag)
+        if not tag.coef_valid:
+            self.used.append(None)
+            return
+        if tag.bank is not self.banks[self.active]:
+            raise ValueError("coef_reg: an output's bank is not the active one")
+        start = tag.setting * self.taps
+        coefficients = [value for value, _ in tag.bank[start:start + self.taps]]
+        self.used.append(CoefficientUse(self.active, tag.setting, coefficients, self.first_sample, cycle,
+                                        self.words, m, tag.shift, self.result.outputs[-1][0]))
+
+    def _regen_start(self, cycle, snapshot, source):
+        super()._regen_start(cycle, snapshot, source)
+        self.regen_started = cycle
+
+    def _reset(self, cycle, event):
+        pair = None
+        if self.open_pair:
+            first, _, tag = self.open_pair
+            pair = (first, self.active, tag.setting, tag.coef_valid)
+        self.resets.append({"cycle": cycle, "domains": event.args[0], "regen_running": self.regen_running,
+                            "regen_started": self.regen_started, "pair": pair, "outputs": len(self.used),
+                            "bank0": list(self.banks[0])})
+        super()._reset(cycle, event)
+
+
+def coefficient_record(events):
+    probe = CoefficientProbe()
+    probe.run(events)
+    return probe
+
+
+def replace_slice(coefficients, other, taps):
+    return [other[k] if k in taps else value for k, value in enumerate(coefficients)]
+
+
+def check_coef_reg(probe, events):
+    """Fail unless the case meets every event that the coefficient register must handle."""
+    used = probe.used
+    slots = [e.cycle for e in events if e.op == "T"]
+    data_writes = [e for e in events if e.op == "W" and e.args[0] == DIRECT_WR and not e.args[1] & DIRECT_COMMIT]
+
+    def slot_before(cycle):
+        return max((slot for slot in slots if slot <= cycle), default=None)
+
+    # A direct write into slice 0 and a slot boundary with a new setting
+    # between the two passes of an output, whose slice 0 begins a fill
+    # after an abandoned pair
+    split = None
+    for n, item in enumerate(used[:-1]):
+        if item is None or item.second - item.first < 40:
+            continue
+        low, high = item.first + COEF_WRITE_WINDOW[0], item.second - COEF_WRITE_WINDOW[1]
+        if not any(low <= e.cycle <= high and (e.args[1] >> 20) & 0x3F < 8 for e in data_writes):
+            continue
+        after = used[n + 1]
+        if item.second + 1 not in slots or after is None:
+            continue
+        if after.bank != item.bank or after.setting == item.setting:
+            continue
+        start = slot_before(item.first)
+        if not any(start < first < item.first for first in probe.abandons):
+            continue
+        split = n
+    if split is None:
+        raise ValueError("coef_reg: no output has a direct write into slice 0 and a new setting between its "
+                         "passes, after an abandoned pair")
+    old = used[split].coefficients
+    for item in used[split + 1:split + 1 + COEF_SHOWING]:
+        if item is None or item.output(replace_slice(item.coefficients, old, range(4))) == item.data:
+            raise ValueError("coef_reg: an output after the split one doesn't show slice 0 taps of the old "
+                             "setting")
+
+    # A swap back to a bank that was rewritten in every slice while it was
+    # the shadow bank, with no output on the other bank between
+    swap_back = None
+    for n in range(1, len(used)):
+        before, item = used[n - 1], used[n]
+        if before is None or item is None or (before.bank, before.setting) != (item.bank, item.setting):
+            continue
+        swaps = [cycle for cycle, _ in probe.result.swaps if before.second < cycle < item.first]
+        if len(swaps) == 2:
+            swap_back = n
+    if swap_back is None:
+        raise ValueError("coef_reg: no output follows a swap back to the bank of the output before it")
+    before = used[swap_back - 1]
+    for index in range(swap_back, swap_back + COEF_SHOWING):
+        item = used[index]
+        for slice_index in range(SLICES):
+            taps = range(8 * slice_index, 8 * slice_index + 8)
+            stale = replace_slice(item.coefficients, before.coefficients, taps)
+            if stale == item.coefficients or item.output(stale) == item.data:
+                raise ValueError(f"coef_reg: slice {slice_index} was not rewritten in a way that the outputs "
+                                 f"after the swap back show")
+
+    # The word with inverted parity reported, cleared and reported again
+    # while the same copy serves every output
+    bit = 1 << (16 + (COEF_BAD_TAP >> 3))
+    parity = [(e.cycle, value & bit) for e, value in zip([e for e in events if e.op == "R"], probe.result.reads)
+              if e.args[0] == STATUS and e.args[2] & bit]
+    clears = [e.cycle for e in events if e.op == "W" and e.args[0] == STATUS and e.args[1] & bit]
+    shown = False
+    for (first, set_1), (second, clear), (third, set_2) in zip(parity, parity[1:], parity[2:]):
+        if not (set_1 and not clear and set_2 and any(first < c < second for c in clears)):
+            continue
+        quiet = [e for e in events if first < e.cycle < third and (e.op == "T" or e in data_writes)]
+        serving = [item for item in used if item and second < item.first and item.second < third]
+        if not quiet and not any(first < a < third for a in probe.abandons) and len(serving) >= 8:
+            shown = True
+    if not shown:
+        raise ValueError("coef_reg: parity_error is not read set, cleared and set again from one copy")
+
+    # A core reset during an output whose slices had begun a fill, outputs
+    # before the next swap that read bank 0, and a copy in slice 0 that
+    # bank 0's taps 4 to 7 would spoil
+    core = [r for r in probe.resets if r["domains"] == model.RESET_CORE]
+    if not core or core[0]["pair"] is None:
+        raise ValueError("coef_reg: no core reset comes with a pair open")
+    reset = core[0]
+    opened, bank, setting, valid = reset["pair"]
+    last = used[reset["outputs"] - 1]
+    if not (reset["cycle"] - 40 <= opened <= reset["cycle"] - 20 and valid and last
+            and (last.bank, last.setting) != (bank, setting)):
+        raise ValueError("coef_reg: the core reset does not come while slice 0 waits in a fill of a new tag")
+    after = used[reset["outputs"]:]
+    if not after or after[0] is not None:
+        raise ValueError("coef_reg: no output reads bank 0 between the core reset and the next swap")
+    valid_after = [item for item in after if item]
+    spoil = reset["bank0"][4:8]
+    if not valid_after or None in spoil:
+        raise ValueError("coef_reg: no output after the core reset uses a swapped-in bank, or bank 0's taps "
+                         "4 to 7 are unknown")
+    for item in valid_after[:COEF_SHOWING]:
+        spoiled = replace_slice(item.coefficients, [0] * 4 + [value for value, _ in spoil], range(4, 8))
+        if item.output(spoiled) == item.data:
+            raise ValueError("coef_reg: an output after the core reset doesn't show bank 0's taps 4 to 7")
+
+    # A lone clk_div2 reset in the middle of a regeneration, with outputs
+    # on both sides, and the reads after it
+    div2 = [r for r in probe.resets if r["domains"] == model.RESET_DIV2]
+    if not div2 or not div2[0]["regen_running"] or div2[0]["cycle"] - div2[0]["regen_started"] < 100:
+        raise ValueError("coef_reg: no clk_div2 reset stops a regeneration 100 cycles or more after its start")
+    reset = div2[0]
+    nearby = [item.second - reset["cycle"] for item in used if item and abs(item.second - reset["cycle"]) < 100]
+    if not any(offset < 0 for offset in nearby) or not any(offset > 0 for offset in nearby):
+        raise ValueError("coef_reg: the clk_div2 reset does not come during traffic")
+
+
+def build_coef_reg(probe):
+    stimulus = Stimulus("coef_reg", 19)
+    rng = stimulus.rng
+
+    def random_filter():
+        return [rng.randint(-(1 << 16), (1 << 16) - 1) for _ in range(TAPS)]
+
+    def far_from(value):
+        while True:
+            other = rng.randint(-(1 << 17), (1 << 17) - 1)
+            if abs(other - value) > 1 << 15:
+                return other
+
+    def pairs(start, stop):
+        """Samples at the 122.88 Msps rate from start, an even number of them, all before stop."""
+        cycles = []
+        while start + (len(cycles) * 9375) // 1024 < stop:
+            cycles.append(start + (len(cycles) * 9375) // 1024)
+        cycles = cycles[:len(cycles) // 2 * 2]
+        for cycle in cycles:
+            stimulus.sample(cycle)
+        return cycles
+
+    def reset(cycle, domains):
+        length = model.RESET_LENGTH[domains]
+        stimulus.add(cycle, "X", domains, length)
+        stimulus.next_axi = max(stimulus.next_axi, cycle + length + model.RESET_QUIET_AFTER + 1)
+
+    # Bank 1, swapped in at the first slot_start
+    split_filter = random_filter()
+    main_filter = random_filter()
+    for setting, coefficients in ((COEF_SPLIT_SETTING, split_filter), (COEF_SETTING, main_filter)):
+        for tap, value in enumerate(coefficients):
+            invert = setting == COEF_SETTING and tap == COEF_BAD_TAP
+            stimulus.write(DIRECT_WR, direct_word(setting, tap, value, invert))
+    stimulus.write(SETTING, COEF_SETTING)
+    commit = stimulus.write(DIRECT_WR, DIRECT_COMMIT)
+    first_swap = commit + SWAP_MARGIN + 100
+    stimulus.slot(first_swap, 0)
+    stimulus.read(STATUS, STATUS_BANKS, at=first_swap + 200)
+
+    # Parity error read, cleared with no output after it, and read again
+    # once the same copy serves outputs again
+    traffic = pairs(first_swap + 10, first_swap + 700)
+    stimulus.read(STATUS, model.STATUS_PARITY, at=first_swap + 600)
+    stimulus.write(STATUS, model.STATUS_PARITY, at=max(traffic[-1] + 40, stimulus.next_axi))
+    resume = stimulus.read(STATUS, model.STATUS_PARITY) + model.AXI_LATE + 50
+    traffic = pairs(resume, resume + 400)
+    stimulus.read(STATUS, model.STATUS_PARITY, at=resume + 300)
+
+    # Split output: after an abandoned pair, its slice 0 waits for the
+    # second sample between its passes, while a direct write lands in slice
+    # 0 and the next slot_start changes the setting
+    stimulus.write(SETTING, COEF_SPLIT_SETTING)
+    split_slot = max(stimulus.next_axi + model.AXI_LATE, traffic[-1] + 60)
+    stimulus.slot(split_slot, 0)
+    stimulus.write(SETTING, COEF_SETTING, at=split_slot + 20)
+    stimulus.sample(split_slot + 440)
+    first = split_slot + 500
+    stimulus.sample(first)
+    stimulus.write(DIRECT_WR, direct_word(COEF_SPLIT_SETTING, 2, far_from(0)), at=first + COEF_WRITE_AFTER)
+    second = first + COEF_GAP
+    stimulus.sample(second)
+    stimulus.slot(second + 1, 0)
+
+    # Bank 0 swapped in with no traffic
+    commit = stimulus.write(DIRECT_WR, DIRECT_COMMIT, at=second + 100)
+    away_slot = commit + SWAP_MARGIN + 100
+    pairs(second + 9, away_slot - 100)
+    stimulus.slot(away_slot, 0)
+    stimulus.read(STATUS, STATUS_BANKS, at=away_slot + 100)
+
+    # Bank 1 rewritten at one tap of every slice while it is the shadow,
+    # then swapped back in, in a downlink slot
+    for slice_index in range(SLICES):
+        tap = 8 * slice_index + rng.choice([k for k in range(8) if 8 * slice_index + k != COEF_BAD_TAP])
+        stimulus.write(DIRECT_WR, direct_word(COEF_SETTING, tap, far_from(main_filter[tap])))
+    commit = stimulus.write(DIRECT_WR, DIRECT_COMMIT)
+    back_slot = commit + SWAP_MARGIN + 100
+    stimulus.slot(back_slot, 1)
+
+    # A regeneration into bank 0 during traffic, stopped by a lone clk_div2 reset
+    fall = back_slot + 300
+    stimulus.fall(fall)
+    report = (fall + 103) // 4 * 4
+    stimulus.report(report, 0x001000, 272)
+    div2_reset = report + COEF_DIV2_AFTER
+    reset(div2_reset, model.RESET_DIV2)
+    stimulus.read(STATUS, STATUS_QUIET)
+    stimulus.read(SKIP_COUNT, 0xFFFF)
+    stimulus.read(REGEN_COUNT, 0xFFFF)
+
+    # Bank 0's taps 4 to 7 of setting 0, which a fill that outlived the core
+    # reset would take in, then a slot of setting 1 whose first pair is open
+    # at the reset
+    for tap in range(4, 8):
+        stimulus.write(DIRECT_WR, direct_word(0, tap, far_from(split_filter[tap])))
+    stimulus.write(SETTING, COEF_SPLIT_SETTING)
+    reset_slot = stimulus.next_axi + model.AXI_LATE
+    pairs(back_slot + 10, reset_slot - 100)
+    stimulus.slot(reset_slot, 0)
+    open_first = reset_slot + 30
+    stimulus.sample(open_first)
+    core_reset = open_first + COEF_RESET_AFTER
+    reset(core_reset, model.RESET_CORE)
+
+    # After the reset: outputs that read bank 0, then bank 1 swapped in at setting 1
+    restart = stimulus.next_axi + 16
+    stimulus.slot(restart, 0)
+    commit = stimulus.write(DIRECT_WR, DIRECT_COMMIT, at=restart + 20)
+    stimulus.write(SETTING, COEF_SPLIT_SETTING)
+    pairs(restart + 30, restart + 400)
+    last_swap = commit + SWAP_MARGIN + 100
+    stimulus.slot(last_swap, 0)
+    traffic = pairs(last_swap + 10, last_swap + 700)
+    stimulus.write(STATUS, model.STATUS_PARITY, at=last_swap + 200)
+    stimulus.read(STATUS, STATUS_BANKS | model.STATUS_PARITY)
+    stimulus.read(SKIP_COUNT, 0xFFFF)
+    stimulus.end(max(traffic[-1] + 500, stimulus.next_axi + 500))
+
+    check_coef_reg(coefficient_record(sorted_events(stimulus)), sorted_events(stimulus))
+    return stimulus
+
+
 # Builder, whether it needs a first run for its thresholds, and figures it must produce
 BUILDERS = {
     "workload": (build_workload, True,
@@ -881,13 +1217,15 @@ BUILDERS = {
     "round_shift": (build_round_shift, False,
                     {"regenerations": 0, "skipped_swaps": 4, "overrun_drops": 0, "abandoned_pairs": 0,
                      "outputs": 5 * ROUND_PAIRS}),
+    "coef_reg": (build_coef_reg, False,
+                 {"regenerations": 0, "skipped_swaps": 4, "overrun_drops": 0, "abandoned_pairs": 1}),
 }
 
 
 # CHECKS AND OUTPUT
 
 def sorted_events(stimulus):
-    rank = {"T": 0, "D": 0, "S": 1, "L": 2, "W": 3, "R": 3, "P": 3, "E": 9}
+    rank = {"T": 0, "D": 0, "S": 1, "L": 2, "W": 3, "R": 3, "P": 3, "X": 3, "E": 9}
     return sorted(stimulus.events, key=lambda e: (e.cycle, rank[e.op]))
 
 

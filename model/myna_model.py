@@ -144,9 +144,9 @@ class Event:
     args: tuple = ()
 
 
-ARGUMENT_COUNT = {"S": 1, "T": 1, "D": 1, "L": 2, "W": 2, "R": 3, "P": 3, "E": 0}
+ARGUMENT_COUNT = {"S": 1, "T": 1, "D": 1, "L": 2, "W": 2, "R": 3, "P": 3, "X": 2, "E": 0}
 ARGUMENT_WIDTH = {"S": (8,), "T": (1,), "D": (1,), "L": (6, 3), "W": (3, 8),
-                  "R": (3, 8, 8), "P": (3, 8, 8), "E": ()}
+                  "R": (3, 8, 8), "P": (3, 8, 8), "X": (1, 2), "E": ()}
 
 
 def parse_events(lines):
@@ -178,6 +178,16 @@ REGEN_SHORTEST = 520
 REGEN_DEADLINE = 2048
 POLL_INTERVAL = 16
 POLL_TIMEOUT = 20000
+
+# Resets of a case: X DOMAINS CYCLES, with rst_core_n in bit 0 and
+# rst_div2_n in bit 1, held low for CYCLES core cycles
+RESET_CORE = 1
+RESET_DIV2 = 2
+RESET_LENGTH = {RESET_CORE: 16, RESET_DIV2: 8}
+RESET_AXI_BEFORE = AXI_LATE + 50
+RESET_QUIET_AFTER = 64
+RESET_SLOT_BEFORE = 32
+AVERAGER_CLEAR = 4 * 256 + 64
 
 
 class ModelError(Exception):
@@ -214,6 +224,7 @@ def latency_corners():
 
 # MODEL
 
+PRIORITY_RESET = -1
 PRIORITY_REGEN_END = 0
 PRIORITY_WRITE_LAND = 1
 PRIORITY_AXI = 2
@@ -319,6 +330,7 @@ class Model:
         self.sequence += 1
 
     def run(self, events):
+        check_reset_windows(events)
         read_index = 0
         previous = None
         for event in events:
@@ -341,6 +353,8 @@ class Model:
                     read_index += 1
                     self.result.reads.append(None)
                 self._schedule(event.cycle, PRIORITY_AXI_ARRIVE, self._axi_arrive, event, slot)
+            elif event.op == "X":
+                self._schedule(event.cycle, PRIORITY_RESET, self._reset, event)
             elif event.op == "E":
                 self.end_cycle = event.cycle
         while self.queue:
@@ -536,6 +550,61 @@ class Model:
         self.totals["regenerations"] += 1
         self.result.regenerations.append(record)
 
+    # resets
+
+    def _reset(self, cycle, event):
+        domains = event.args[0]
+        core = domains == RESET_CORE
+        if self.axi_busy or self.axi_waiting:
+            raise ModelError(f"register access in flight at the reset at cycle {cycle}")
+
+        # The model can't order these against the reset, so a case may not
+        # leave them in flight. Parity marks of the core go on through a lone
+        # clk_div2 reset.
+        in_flight = {Model._land_write, Model._land_commit, Model._regen_start, Model._copy_averager_config}
+        if core:
+            in_flight |= {Model._mark_parity_unknown, Model._mark_parity_error, Model._set_pending}
+        for _, _, _, action, _ in self.queue:
+            if action.__func__ in in_flight:
+                raise ModelError(f"{action.__name__} in flight at the reset at cycle {cycle}")
+
+        # a regeneration that the reset stops leaves the shadow bank written in part
+        if self.regen_running:
+            self.regen_token += 1
+            self.regen_running = False
+            self.shadow_complete = False
+            self.banks[self.active ^ 1] = [None] * (SETTINGS * self.taps)
+
+        self.registers = {address: reset for address, (reset, _) in READ_WRITE.items()}
+        self.level = 0
+        self.peak_registers = [0, 0]
+        self.overrun = False
+        self.parity_set = 0
+        self.parity_unknown = 0
+        self.drop_count = 0
+        self.skip_count = 0
+        self.regen_count = 0
+        self.shape_rdata = 0
+        if not core:
+            return
+
+        # The SRAMs keep their contents. The averager memories are cleared.
+        self.started = False
+        self.last_accepted = None
+        self.open_pair = None
+        self.words = []
+        self.active = 0
+        self.coef_valid = False
+        self.shadow_complete = False
+        self.complete_source = None
+        self.core_setting = self.registers[SETTING]
+        self.core_shift = self.registers[OUT_SHIFT]
+        self.averages = [[0] * 256 for _ in range(2)]
+        self.peaks = [0, 0]
+        self.last_report_index = None
+        self.pending = False
+        self.averager_config = self._averager_config()
+
     # register port
 
     def _axi_arrive(self, cycle, event, slot):
@@ -671,6 +740,33 @@ class Model:
         if address in (DIRECT_WR, SHAPE_CMD):
             return 0, WORD_MASK
         return 0, 0
+
+
+def check_reset_windows(events):
+    """Refuse events that meet a reset, whose outcome the specification leaves to timing."""
+    for reset in (event for event in events if event.op == "X"):
+        domains, length = reset.args
+        if domains not in RESET_LENGTH:
+            raise ModelError(f"reset at cycle {reset.cycle}: domains {domains} are not modelled")
+        if length < RESET_LENGTH[domains]:
+            raise ModelError(f"reset at cycle {reset.cycle} shorter than {RESET_LENGTH[domains]} cycles")
+        release = reset.cycle + length
+        report_end = release + (AVERAGER_CLEAR if domains == RESET_CORE else RESET_QUIET_AFTER)
+        for event in events:
+            if event is reset:
+                continue
+            window = None
+            if event.op in ("W", "R", "P", "X"):
+                window = (reset.cycle - RESET_AXI_BEFORE, release + RESET_QUIET_AFTER)
+            elif event.op in ("T", "D"):
+                window = (reset.cycle - RESET_SLOT_BEFORE, release + RESET_QUIET_AFTER)
+            elif event.op == "L":
+                window = (reset.cycle - RESET_QUIET_AFTER, report_end)
+            elif event.op == "S" and domains == RESET_CORE:
+                window = (reset.cycle, release + RESET_QUIET_AFTER)
+            if window and window[0] <= event.cycle <= window[1]:
+                raise ModelError(f"{event.op} event at cycle {event.cycle} too close to the reset "
+                                 f"at cycle {reset.cycle}")
 
 
 def run_corners(events, slices=8, corners=None):

@@ -101,6 +101,9 @@ foreach {mux domain} $scan_clock_roots {
             continue
         }
         lappend arrivals [list $arrival $name]
+        if {[[[$block findInst [file dirname $name]] getMaster] isBlock]} {
+            lappend macro_arrivals($domain) $arrival
+        }
     }
     if {![llength $arrivals]} {
         lappend failures "the $domain tree has no timed sink"
@@ -134,6 +137,15 @@ foreach {mux domain} $scan_clock_roots {
         continue
     }
     say "$domain first sink $first($domain), last sink $last($domain)"
+}
+
+# SRAM clock pins among the sinks
+foreach {mux domain} $scan_clock_roots {
+    if {[info exists macro_arrivals($domain)]} {
+        set sorted [lsort -real $macro_arrivals($domain)]
+        say [format "%-10s %d SRAM clock pins among the sinks, %.1f to %.1f ps" $domain [llength $sorted] \
+            [lindex $sorted 0] [lindex $sorted end]]
+    }
 }
 
 # BETWEEN TREES
