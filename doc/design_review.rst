@@ -190,3 +190,38 @@ Rows H1 to H5 are the fault found in speed grade 2.0 after its release, by readi
      - Operands for each shift s + 16 bits wide, sign-extended, plus saturation limits, carry boundaries and 2^39 - 1 at s = 31.
      - The unit comparisons of the output stage and the slice against release 1.1 (``make unit-compare``, ``make unit-compare-bad``), in CI
 
+
+Release 1.2
+-----------
+
+Rows J1 to J4 are the findings on the plan of release 1.2's power recovery, read against the requirements, the plan and the kit's Liberty for the four SRAMs and the clock gate (specification, section Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - An ``ICGx1`` as a leaf driving a 25 fF SRAM clock pin gives about 291 ps of transition at SS against the SRAM's 227 ps, and the pin lands about 144 ps after the registers that launch its address and data: core insertion near 444 ps, divided near 504 ps, skew 144 to 204 ps, and hold on about 550 SRAM inputs 144 ps worse at SS and 67 ps at FF.
+     - serious
+     - Each SRAM gate is fed from the ungated tree of its domain, taken to ``ICGx4`` and placed in front of its pin by the layout (``sram_gates.tcl`` in ``lowpower/flow.patch``), and the tree balances the SRAM pin through it. Register groups are gated from the ungated clock too, so that no register sits behind two gates (run L1). Hold into the SRAM inputs is repaired at FF.
+     - The sign-off's slew, setup and hold checks at SS and FF in both modes; the clock report at SS and FF in both modes, which lists the 15 SRAM clock pins among the sinks (runs L4, S15, S16)
+   * - J2
+     - A write into the slice's SRAM between an output's two passes clears the valid bit. The second pass refills four taps of (A, s1); after a setting change the next output refills the other four under (A, s2), sets valid and serves taps of s1 under the s2 tag. No parity error shows it.
+     - serious
+     - A fill belongs to one output, starts at its first tap read with its tag, and sets valid only after all eight taps with no clear between. A clear ends a fill and wins over a set. A write clears only when it addresses the bank held or being filled, in the cycle in which the SRAM is written.
+     - The case ``coef_reg`` (test patch ``lowpower/coef_reg_tb.patch``), which passes on releases 1.1 and 1.2 and fails on a copy of 1.2 with the naive fill rule (``make coef-case``), and runs in sign-off on 1.2's RTL and its synthesized and routed netlists; the slice comparison against release 1.1 over random write, swap, setting and abort traffic (``make unit-compare-coef``, ``make unit-compare-coef-bad``, in CI)
+   * - J3
+     - The plan claimed that ``parity_error`` stays as in release 1.1. An upset in the SRAM array after a fill is served from the register's copy and reported only at the next fill.
+     - minor
+     - The specification says when a parity fault is reported (section Release 1.2, Parity faults). Faults injected by a direct write with inverted parity reach the SRAM and are reported at the fill and at every use, as before.
+     - The locked bench's parity runs and the case ``coef_reg``'s tap written with inverted parity and used many times, on the RTL and the routed netlist. An upset in the array cannot be made at the ports, so that part is specified, not tested.
+   * - J4
+     - The plan judged area by cell count against the grade. By cell area the register, its multiplexers, about 40 gates and the spares give about 59% starting utilization, two points above the densest layout shown to fit.
+     - minor
+     - The trial synthesis mapped to scan flops gives the utilization before layout (57.7%, run W1; 57.9% for the release netlist), and the floorplan check holds it to 58%.
+     - The floorplan check on the placed design; global route without overflow (runs W1, L4)

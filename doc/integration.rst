@@ -54,7 +54,8 @@ Registers
 Power
 -----
 
-- The block's supply pins are its fourteen M9 straps per rail. Fed over those straps, its own static drop is 2.39% at the specification's SRAM powers (run S2). The chip's grid adds its own drop on top, and must feed every M9 strap.
+- Power at the typical corner on the locked workload at 1.125 GHz (9.155 core cycles a sample) is 76.6 mW for release 1.1 and 43.4 mW for release 1.2 (runs S8 and S15), so four instances draw about 306 mW and 174 mW. Of each, 22.0 mW are the specification's SRAM estimates, which the sign-off adds to the kit's SRAM Liberty. Speed grade 2.0 and release 2.1 draw 84.0 mW, an upper bound at their operating point. Release 1.2's SRAM clock pins run only when their SRAM is read or written, so its power follows the traffic. A slice refills its coefficient register after every bank swap, setting change, write into the bank it holds, abort and core reset, so traffic that changes coefficients more often than the workload draws more than this figure, which was not measured.
+- The block's supply pins are its fourteen M9 straps per rail. Fed over those straps, its own static drop is 2.39% at the specification's SRAM powers (run S2), and 0.88% for release 1.2 (run S15). The chip's grid adds its own drop on top, and must feed every M9 strap.
 
 Views
 -----

@@ -708,3 +708,13 @@ Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
 The trial synthesis, mapped to scan flops by the floorplan, gives 32,588 standard cells (5,200 um2) and 7,800 flops, and 5,867 um2 of standard cells at the scan flops' area, so the starting utilization in the frozen outline is 57.9% (release 1.1: 31,428 cells, 6,256 flops, 54.0%; speed grade 2.0: 58.1%). The floorplan check holds the start to 58% (design review J4). The outline, macro placement, slice columns, power grid and pins are release 1.1's, sized from release 1.0's areas as for the speed grade, and the layout carries the grade's spare cells (96 groups, 0.94% of the cell area).
+
+Layout and clocks
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a new layout with release 1.1's floorplan, constraints (``constraints/myna_gbf_func.sdc`` and ``constraints/myna_gbf_shift.sdc``) and chip-side constraints. The layout patch adds three steps to release 1.1's flow: the grade's spare cells, the SRAM clock gates sized and placed in front of their pins after global placement (``sram_gates.tcl``), and the buffer at every input port kept through the tree stage's repair. The tree builder takes each gate as a clock cell and the SRAM pin behind it as a sink. In run S15 the 15 SRAM clock pins land within 6.4 ps of each other on clk_core (304.4 to 310.8 ps at SS), at the late end of the core tree, whose sinks span 288.6 to 310.8 ps, and within every skew and insertion limit.
+
+Power
+~~~~~
+
+On the locked workload at TT, run S15 gives 43.4 mW against release 1.1's 76.6 mW, within the goal of 50.0. The coefficient SRAMs fall from 23.9 to 1.1 mW, the history SRAMs from 12.5 to 5.5 mW (their read clocks still run in 82% of cycles) and the averager and shape SRAMs from 3.4 to 0.6 mW. The specification's SRAM estimates (22.0 mW) stand, and the standard cells draw 14.2 mW against 14.8. The static drop falls with the power, to 0.88%.

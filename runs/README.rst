@@ -327,6 +327,47 @@ One row per run that decided something. Each run is named by its stage and a num
      - 5,725 / 6,447
      - both SIGNOFF PASS with record, 18 of 18 and 19 of 19 steps; DEFs equal to S8's and S10's
 
+   * - W1
+     - 6a706b8
+     - trial synthesis of release 1.2, floorplan and placement
+     - +36.8 / +114.4 / +99.2 (placement, ideal clocks)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 5,837 at the scan flops' area
+     - 32,499 cells, 57.7% starting utilization
+   * - L1 to L4
+     - 6a706b8 to 123c6a0
+     - release 1.2's layout attempts, to the tree (L1) and to GDS (L2 to L4)
+     - L4: sign-off +21.7 setup
+     - 0
+     - L4: +10.9 (FF)
+     - 0
+     - 0
+     - 6,524 (L4)
+     - L4: 43.39 mW, 32,588 synthesized cells
+   * - K6
+     - dc376f6
+     - release 1.2's checks on bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check failed on its bad input
+   * - S15
+     - dc376f6
+     - ``make lowpower-signoff`` with ``--record``
+     - sign-off +21.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 6,524
+     - SIGNOFF PASS, 30 checks, 26 of 26 steps, 43.39 mW; DEF equal to L4's
+
 Records:
 
 - S1, first synthesis and the choice of ``SLICES``: ``s1_first_synthesis.rst``
@@ -361,3 +402,7 @@ Records:
 - S12, the sign-off of release 2.1: ``s12_grade21_signoff.rst``
 - S13, the release run of release 2.1, with the clock reports, the spare report and the worst-path table: ``s13_release_2_1.rst``
 - S14, releases 1.1 and 2.0 signed off again beside release 2.1: ``s14_releases_beside_2_1.rst``
+- W1, the trial synthesis of release 1.2 and its starting utilization: ``w1_trial_synthesis.rst``
+- L1 to L4, the layout attempts of release 1.2, with the power split: ``l1_lowpower_layouts.rst``
+- K6, release 1.2's checks seen to fail: ``k6_checks_seen_to_fail.rst``
+- S15, the sign-off of release 1.2, with the power split, the clock reports, the spare report and the worst-path table: ``s15_lowpower_signoff.rst``

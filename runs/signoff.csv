@@ -47,3 +47,19 @@ myna_gbf-grade21,setup_slack_ns,0.007396
 myna_gbf-grade21,synth_cells,35013
 myna_gbf-grade21,timed_endpoints,28053
 myna_gbf-grade21,wire_length_um,228823
+myna_gbf-lowpower,bench_cycles_per_sample,9.155
+myna_gbf-lowpower,bench_latency_cycles,25
+myna_gbf-lowpower,bench_regen_cycles,329
+myna_gbf-lowpower,cell_area_um2,6523.84
+myna_gbf-lowpower,core_area_um2,14371.2
+myna_gbf-lowpower,die_area_um2,15448.5
+myna_gbf-lowpower,excepted_endpoints,24
+myna_gbf-lowpower,exceptions,11
+myna_gbf-lowpower,hold_slack_ns,0.010859
+myna_gbf-lowpower,max_delays_ns,0.8889
+myna_gbf-lowpower,period_ns,0.888889
+myna_gbf-lowpower,power_mw,43.3901
+myna_gbf-lowpower,setup_slack_ns,0.021709
+myna_gbf-lowpower,synth_cells,32588
+myna_gbf-lowpower,timed_endpoints,30956
+myna_gbf-lowpower,wire_length_um,228780

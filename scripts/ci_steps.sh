@@ -41,4 +41,16 @@ step unit_compare_bad make unit-compare-bad
 step grade21_function make grade21-signoff-function
 step grade21_reset_four_state make grade21-bench-reset-x
 
+# RELEASE 1.2: THE LOCKED BENCH ON ITS RTL, THE COEFFICIENT REGISTER CASE ON
+# EACH RELEASE, THE SLICE COMPARISON, AND ITS LAYOUT THROUGH GLOBAL
+# PLACEMENT
+step lowpower_function make lowpower-signoff-function
+step lowpower_reset_four_state make lowpower-bench-reset-x
+step coef_case make coef-case
+step unit_compare_coef make unit-compare-coef
+step unit_compare_coef_bad make unit-compare-coef-bad
+step lowpower_place make lowpower-place
+step lowpower_floorplan_check make lowpower-check-floorplan
+step lowpower_early make lowpower-ci-early
+
 finish_steps

@@ -43,6 +43,7 @@ step signoff_verdict grep -q '^SIGNOFF PASS' build/lowpower_steps/signoff.log
 
 # Power by group and worst paths on the sign-off's own results, so after it
 step power_split make power-split-1.2
+step checks_bad make lowpower-checks-bad
 step worst_paths make lowpower-worst-paths
 
 grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' build/lowpower_steps/signoff.log
