@@ -158,6 +158,13 @@ power-split-1.2:
 	@mkdir -p $(POWER_SPLIT_DIR)
 	$(PYTHON) scripts/power_split.py $(BUILD)/signoff/$(TOP)-lowpower --csv $(POWER_SPLIT_DIR)/release_1_2.csv
 
+# The power split and the abstract comparison on bad inputs made from
+# release 1.2's sign-off run and abstract: each must fail.
+.PHONY: lowpower-checks-bad
+lowpower-checks-bad:
+	POWER_RUN=$(BUILD)/signoff/$(TOP)-lowpower LEF=$(LOWPOWER_DIR)/views/$(TOP).lef BAD_DIR=$(BUILD)/faults/lowpower \
+		PYTHON=$(PYTHON) bash scripts/lowpower_bad_inputs.sh
+
 # SIGN-OFF
 lowpower-signoff-function: lowpower-src
 	$(SIGNOFF) run $(LOWPOWER_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/lowpower_function
