@@ -368,6 +368,27 @@ One row per run that decided something. Each run is named by its stage and a num
      - 6,524
      - SIGNOFF PASS, 30 checks, 26 of 26 steps, 43.39 mW; DEF equal to L4's
 
+   * - S16
+     - 05607df
+     - ``make lowpower-signoff`` from a clean clone, empty build folder
+     - sign-off +21.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 6,524
+     - SIGNOFF PASS with record, 31 checks, 27 of 27 steps, 43.39 mW; DEF equal to S15's
+   * - S17
+     - 05607df
+     - ``make grade21-signoff``, ``grade-signoff`` and ``signoff`` in a second clean clone
+     - sign-off +7.4 / +7.4 / +29.7
+     - 0
+     - +9.85 / +9.85 / +12.3 (FF)
+     - 0
+     - 0
+     - 6,447 / 6,447 / 5,725
+     - all SIGNOFF PASS with record; DEFs equal to S12's, S10's and S8's
+
 Records:
 
 - S1, first synthesis and the choice of ``SLICES``: ``s1_first_synthesis.rst``
@@ -406,3 +427,5 @@ Records:
 - L1 to L4, the layout attempts of release 1.2, with the power split: ``l1_lowpower_layouts.rst``
 - K6, release 1.2's checks seen to fail: ``k6_checks_seen_to_fail.rst``
 - S15, the sign-off of release 1.2, with the power split, the clock reports, the spare report and the worst-path table: ``s15_lowpower_signoff.rst``
+- S16, the release run of release 1.2: ``s16_release_1_2.rst``
+- S17, releases 2.1, 2.0 and 1.1 signed off again beside release 1.2, and CI: ``s17_releases_beside_1_2.rst``

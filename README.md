@@ -10,7 +10,7 @@ The picture is the signed-off layout of release 1.1 from runs S7 and S8: the out
 
 - Release 1.1 is commit de81cd9, a functional ECO on the routed layout of release 1.0 (commit ac48026, signed off by run S6). Run S8, `make signoff` from a clean checkout of de81cd9 with an empty build folder, rebuilt release 1.0 to the byte, made the ECO and gave SIGNOFF PASS with all 31 applicable checks. Its record is [runs/s8_release_1_1.rst](runs/s8_release_1_1.rst).
 - Speed grade 2.0 runs clk_core at 1.2288 GHz (813.8 ps) in the outline and pins of release 1.1, so that the chip can take it into the same slot. It is a new layout of release 1.1's function with a third multiplier stage. Run S9 (`make grade-signoff` with `--record`) gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the goal on the period and the frozen pins, pin order and outline against release 1.1's final DEF included, and all 19 steps passed. Speed grade 2.0 is commit 4a9f088. Run S10, `make grade-signoff` from a clean checkout of 4a9f088 with an empty build folder, rebuilt releases 1.0 and 1.1 (release 1.1's final DEF equal to S8's) and the grade, whose final DEF equals S9's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against the grade's rows included; all 19 steps passed. Its record is [runs/s10_release_grade_2_0.rst](runs/s10_release_grade_2_0.rst). In the same checkout, `make signoff` then signed off release 1.1 again, with the same final DEF as S8 and its record check against release 1.1's rows (run S11).
-- Release 1.2 is release 1.1's function at 1.125 GHz with clock gates on the 15 SRAM clock pins, a coefficient register in each slice and gated register groups, as a new layout in release 1.1's outline and pins. Run S15 (`make lowpower-signoff` with `--record`) rebuilt releases 1.0 and 1.1, made the layout and gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the goal `power_mw` at most 50.0 (43.39 mW) and the frozen pins, pin order and outline against release 1.1's final DEF included; all 26 steps passed. RELEASE12_LINE
+- Release 1.2 is release 1.1's function at 1.125 GHz with clock gates on the 15 SRAM clock pins, a coefficient register in each slice and gated register groups, as a new layout in release 1.1's outline and pins. Run S15 (`make lowpower-signoff` with `--record`) rebuilt releases 1.0 and 1.1, made the layout and gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the goal `power_mw` at most 50.0 (43.39 mW) and the frozen pins, pin order and outline against release 1.1's final DEF included; all 26 steps passed. Release 1.2 is commit 05607df. Run S16, `make lowpower-signoff` from a clean checkout of 05607df with an empty build folder, rebuilt releases 1.0 and 1.1 (final DEFs equal to S6's and S8's) and release 1.2, whose final DEF equals S15's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against 1.2's rows included; all 27 steps passed. Its record is [runs/s16_release_1_2.rst](runs/s16_release_1_2.rst). In a second clean checkout of 05607df, `make grade21-signoff`, `make grade-signoff` and `make signoff` signed off releases 2.1, 2.0 and 1.1 again, with their release runs' final DEFs and record checks (run S17). CI passed 32 of 32 steps in 1,084 s beside S17.
 - Release 2.1 is speed grade 2.0 with its rounding at `OUT_SHIFT` = 31 mended by a metal-only ECO on the grade's routed database: five spare gates and 13 nets, no cell added, removed, moved or resized. Run S12 (`make grade21-signoff` with `--record`) rebuilt releases 1.0, 1.1 and 2.0, held the grade's sources to 4a9f088 and its final DEF to S10's, made the ECO and gave SIGNOFF PASS with 30 applicable checks (the record check was written, not compared), the base layers, pins, pin order and outline frozen against the grade's final DEF; all 24 steps passed. Release 2.1 is commit c267c68. Run S13, `make grade21-signoff` from a clean checkout of c267c68 with an empty build folder, rebuilt releases 1.0, 1.1 and 2.0 (their final DEFs equal to S6's, S8's and S10's) and the ECO, whose final DEF equals S12's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against 2.1's rows included; all 24 steps passed. Its record is [runs/s13_release_2_1.rst](runs/s13_release_2_1.rst). In the same checkout, `make signoff` and `make grade-signoff` then signed off releases 1.1 and 2.0 again, with the same final DEFs as S8 and S10 and their record checks against their own rows (run S14). CI (`bash .ci/run` in a fresh clone with an empty HOME) passed 24 of 24 steps in 985 s on the loaded machine. The commits after c267c68 add only run records and this status.
 
 ![Floorplan of the speed grade's signed-off layout](doc/grade_layout_floorplan.png)
@@ -27,9 +27,9 @@ The picture above is the south-west corner of release 2.1's layout from runs S12
 
 ## Targets and results
 
-Release 1.1's figures are from runs S7 and S8, which made the same layout; release 1.2's from run S15; release 2.1's from runs S12 and S13, which made the same layout. Speed grade 2.0's are in its records (runs S9 and S10): they are release 2.1's but for the spares used, since the ECO changed no slack, power or drop figure in this table. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of each release run's record ([release 1.1](runs/s8_release_1_1.rst#worst-paths), [release 1.2](runs/s15_lowpower_signoff.rst#worst-paths), [grade 2.0](runs/s10_release_grade_2_0.rst#worst-paths), [release 2.1](runs/s13_release_2_1.rst#worst-paths)), which `make worst-paths`, `make grade-worst-paths`, `make grade21-worst-paths` and `make lowpower-worst-paths` write in the sign-off's own timer; release 2.1's differs from 2.0's only by 0.04 ps in two hold rows.
+Release 1.1's figures are from runs S7 and S8, which made the same layout; release 1.2's from runs S15 and S16, which made the same layout; release 2.1's from runs S12 and S13, which made the same layout. Speed grade 2.0's are in its records (runs S9 and S10): they are release 2.1's but for the spares used, since the ECO changed no slack, power or drop figure in this table. The worst path of every clock pair and interface, with what limits it, is in the worst-path table of each release run's record ([release 1.1](runs/s8_release_1_1.rst#worst-paths), [release 1.2](runs/s15_lowpower_signoff.rst#worst-paths), [grade 2.0](runs/s10_release_grade_2_0.rst#worst-paths), [release 2.1](runs/s13_release_2_1.rst#worst-paths)), which `make worst-paths`, `make grade-worst-paths`, `make grade21-worst-paths` and `make lowpower-worst-paths` write in the sign-off's own timer; release 2.1's differs from 2.0's only by 0.04 ps in two hold rows.
 
-| Target | Limit | Release 1.1 | Release 1.2 (low power) | Release 2.1 (speed grade) |
+| Target | Limit | Release 1.1 | Release 1.2 (05607df, S16) | Release 2.1 (speed grade) |
 |---|---|---|---|---|
 | clk_core period (clk_div2, clk_div4) | | 888.9 ps (1,777.8, 3,555.6) | 888.9 ps (1,777.8, 3,555.6) | 813.8 ps (1,627.6, 3,255.2) |
 | Setup at SS (0.63 V, 100 C), 5% OCV | 25/45/85 ps uncertainty | +29.7 ps | +21.7 ps (slice multiplier) | +7.4 ps (sample input port) |
