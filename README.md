@@ -245,6 +245,7 @@ Release 1.2 is signed off at full size in both modes by the `signoff` command wi
 - The case `coef_reg` times its split write on the RTL's direct-write path, which the specification leaves free, and two clear rules (core reset and abort) cannot be seen at the ports ([tb/README.rst](tb/README.rst), Release 1.2 runs).
 - Four mutants survive on 1.2's RTL: release 1.1's three and one in the coefficient register whose difference no output can show; the reason is reasoning on the RTL, not a proof ([tb/README.rst](tb/README.rst), Surviving mutants of release 1.2).
 - The history SRAMs' read clocks still run in 82% of cycles, since the slices read history words in most steps.
+- The layout attempts were judged at placement and after the clock tree by their timing, the clock report and the floorplan check. The power split needs the sign-off's per-instance power of a routed layout, so it was read only on the routed attempts L2 and L4, and the placement picture only on L4; each attempt took under three minutes to GDS (runs L1 to L4).
 - Release 1.1's items stand, but for the power.
 
 ## RTL freeze
