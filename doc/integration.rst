@@ -3,10 +3,55 @@ Integration notes
 
 Myna-GBF is placed four times in the radio unit's ASIC, once per receive antenna. Each copy is one hard macro, ``myna_gbf``, with its own clock pins and no shared logic. These notes list what the chip must provide for the block to work as the specification says.
 
+Releases
+--------
+
+Every release has release 1.0's outline, pins and pin order, so each goes into the same slot. The releases differ in their clocks and power. Power is at the typical corner on the locked workload (9.155 core cycles a sample), from the release runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - clk_core
+     - clk_div2
+     - clk_div4
+     - scan_clk
+     - Power
+   * - 1.0
+     - 1.125 GHz
+     - 562.5 MHz
+     - 281.25 MHz
+     - 100 MHz
+     - 76.5 mW (run S6)
+   * - 1.1
+     - 1.125 GHz
+     - 562.5 MHz
+     - 281.25 MHz
+     - 100 MHz
+     - 76.6 mW (runs S7 and S8)
+   * - 2.0
+     - 1.2288 GHz
+     - 614.4 MHz
+     - 307.2 MHz
+     - 100 MHz
+     - 84.0 mW, an upper bound (runs S9 and S10)
+   * - 2.1
+     - 1.2288 GHz
+     - 614.4 MHz
+     - 307.2 MHz
+     - 100 MHz
+     - 84.0 mW, an upper bound (runs S12 and S13)
+   * - 1.2
+     - 1.125 GHz
+     - 562.5 MHz
+     - 281.25 MHz
+     - 100 MHz
+     - 43.4 mW (runs S15 and S16)
+
 Clocks
 ------
 
-- ``clk_core`` comes from the chip PLL at 1.125 GHz. The block builds clk_div2 and clk_div4 itself. The four copies, the FFT block's report port and the register master must run their divided clocks from the same PLL output, in one phase.
+- ``clk_core`` comes from the chip PLL at the release's frequency (section Releases). The block builds clk_div2 and clk_div4 itself. The four copies, the FFT block's report port and the register master must run their divided clocks from the same PLL output, in one phase.
 - Insertion delay from the ``clk_core`` pin is at most 350 ps to core registers and 420 ps to divided-clock registers, so that the copies balance with the other receive chains. The chip's tree should deliver ``clk_core`` to the four copies' pins with matched delay.
 - ``scan_clk`` is used only in scan shift.
 
@@ -54,7 +99,7 @@ Registers
 Power
 -----
 
-- Power at the typical corner on the locked workload at 1.125 GHz (9.155 core cycles a sample) is 76.6 mW for release 1.1 and 43.4 mW for release 1.2 (runs S8 and S15), so four instances draw about 306 mW and 174 mW. Of each, 22.0 mW are the specification's SRAM estimates, which the sign-off adds to the kit's SRAM Liberty. Speed grade 2.0 and release 2.1 draw 84.0 mW, an upper bound at their operating point. Release 1.2's SRAM clock pins run only when their SRAM is read or written, so its power follows the traffic. A slice refills its coefficient register after every bank swap, setting change, write into the bank it holds, abort and core reset, so traffic that changes coefficients more often than the workload draws more than this figure, which was not measured.
+- Section Releases gives each release's power. Four instances of release 1.1 draw about 306 mW, and four of release 1.2 about 174 mW. Of each figure, 22.0 mW are the specification's SRAM estimates, which the sign-off adds to the kit's SRAM Liberty. The figures of speed grade 2.0 and release 2.1 are upper bounds at their operating point of ten core cycles a sample, since the workload runs at 9.155. Release 1.2's SRAM clock pins run only when their SRAM is read or written, so its power follows the traffic. A slice refills its coefficient register after every bank swap, setting change, write into the bank it holds, abort and core reset, so traffic that changes coefficients more often than the workload draws more than this figure, which was not measured.
 - The block's supply pins are its fourteen M9 straps per rail. Fed over those straps, its own static drop is 2.39% at the specification's SRAM powers (run S2), and 0.88% for release 1.2 (run S15). The chip's grid adds its own drop on top, and must feed every M9 strap.
 
 Views
