@@ -24,6 +24,7 @@ include tools/grade21.mk
 include tools/units.mk
 include tools/lowpower.mk
 include tools/coef_case.mk
+include tools/grade22.mk
 
 # MODEL AND CASES
 

@@ -24,22 +24,10 @@ step floorplan_check make check-floorplan
 step eco_synth make eco-synth
 step crossing_list make crossing-list
 
-# SPEED GRADE 2.0: THE LOCKED BENCH ON THE GRADE'S RTL, AND ITS LAYOUT
-# THROUGH GLOBAL PLACEMENT
-step grade_function make grade-signoff-function
-step grade_reset_four_state make grade-bench-reset-x
-step grade_place make grade-place
-step grade_floorplan_check make grade-check-floorplan
-step grade_early make grade-ci-early
-step grade_crossing_list make grade-crossing-list
-
-# RELEASE 2.1: THE ROUNDING CASE ON EACH RELEASE, THE UNIT COMPARISONS AND
-# THE LOCKED BENCH ON ITS RTL
+# RELEASE 2.1: THE ROUNDING CASE ON EACH RELEASE AND THE UNIT COMPARISONS
 step round_case make round-case
 step unit_compare make unit-compare
 step unit_compare_bad make unit-compare-bad
-step grade21_function make grade21-signoff-function
-step grade21_reset_four_state make grade21-bench-reset-x
 
 # RELEASE 1.2: THE LOCKED BENCH ON ITS RTL, THE COEFFICIENT REGISTER CASE ON
 # EACH RELEASE, THE SLICE COMPARISON, AND ITS LAYOUT THROUGH GLOBAL
@@ -52,5 +40,23 @@ step unit_compare_coef_bad make unit-compare-coef-bad
 step lowpower_place make lowpower-place
 step lowpower_floorplan_check make lowpower-check-floorplan
 step lowpower_early make lowpower-ci-early
+
+# RELEASE 2.2: THE LOCKED BENCH WITH BOTH CASES ON ITS RTL, THE CASES AND
+# THE SLICE COMPARISON WITH THEIR BAD COPIES, AND ITS LAYOUT THROUGH GLOBAL
+# PLACEMENT
+step grade22_function make grade22-signoff-function
+step grade22_reset_four_state make grade22-bench-reset-x
+step grade22_cases make grade22-cases
+step unit_compare_grade22 make unit-compare-grade22
+step unit_compare_grade22_bad make unit-compare-grade22-bad
+step grade22_place make grade22-place
+step grade22_floorplan_check make grade22-check-floorplan
+step grade22_early make grade22-ci-early
+step grade22_crossing_list make grade22-crossing-list
+
+# The bench on speed grade 2.0's and release 2.1's RTL and the grade's
+# layout through placement are left to their release runs (make
+# grade-signoff, make grade21-signoff), because later releases only read
+# their patches and flow and change none of their inputs.
 
 finish_steps

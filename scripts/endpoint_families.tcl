@@ -18,6 +18,12 @@ if {![file exists $database]} {
     puts "FAIL: $database is missing"
     exit 1
 }
+
+# A routed layout is timed with the sign-off's constraints, in which scan_en
+# is held low, not with the flow's variant.
+if {$spef ne ""} {
+    set ::env(SCAN_EN_FREE) 0
+}
 foreach lib $libs {
     read_liberty $lib
 }
