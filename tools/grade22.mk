@@ -10,6 +10,7 @@ GRADE22_RTL_PATCH := grade22/rtl.patch
 GRADE22_CASE_PATCH := grade22/cases_tb.patch
 GRADE22_PATCHES := $(GRADE_RTL_PATCHES) $(GRADE21_RTL_PATCH) $(GRADE22_RTL_PATCH) $(GRADE22_CASE_PATCH)
 GRADE22_FLOW_PATCH := grade22/flow.patch
+GRADE22_PIN_TABLE := grade22/frozen_pins.tcl
 # The grade's constraints, with scan_en timed from the start of the cycle in
 # the flow's variant
 GRADE22_SDC := constraints/$(TOP)_grade22_func.sdc
@@ -24,7 +25,7 @@ GRADE22_CONFIG := signoff/$(TOP)_grade22.toml
 	grade22-eco grade22-layout grade22-bench grade22-bench-reset-x grade22-bench-saturate grade22-eq \
 	grade22-check-floorplan grade22-clock-report grade22-vt-mix grade22-worst-paths grade22-scan-shift \
 	grade22-views grade22-chip-check grade22-abstract-check grade22-crossing-list grade22-spare-report \
-	grade22-pictures grade22-families grade22-signoff-function grade22-ci-early grade22-signoff
+	grade22-pictures grade22-families grade22-pin-table grade22-signoff-function grade22-ci-early grade22-signoff
 
 # SOURCES
 grade22-src: $(GRADE22_DESIGN_JSON)
@@ -43,7 +44,7 @@ GRADE22_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in
 # flow/ with release 2.2's patch
 grade22-flow: $(GRADE22_FLOW_DIR)/.done
 
-$(GRADE22_FLOW_DIR).inputs: $(wildcard flow/*) $(GRADE22_FLOW_PATCH) FORCE
+$(GRADE22_FLOW_DIR).inputs: $(wildcard flow/*) $(GRADE22_FLOW_PATCH) $(GRADE22_PIN_TABLE) FORCE
 	$(call inputs_checksum,$(filter-out FORCE,$^))
 
 $(GRADE22_FLOW_DIR)/.done: $(GRADE22_FLOW_DIR).inputs
@@ -51,7 +52,14 @@ $(GRADE22_FLOW_DIR)/.done: $(GRADE22_FLOW_DIR).inputs
 	mkdir -p $(GRADE22_FLOW_DIR)
 	cp flow/* $(GRADE22_FLOW_DIR)/
 	patch -p1 --no-backup-if-mismatch -d $(GRADE22_DIR) < $(GRADE22_FLOW_PATCH)
+	cp $(GRADE22_PIN_TABLE) $(GRADE22_FLOW_DIR)/pins.tcl
 	touch $@
+
+# Release 1.1's pins as place_pin commands, from its final DEF. The table
+# is committed; this rule writes it again and fails if it differs.
+grade22-pin-table: eco-layout
+	$(PYTHON) scripts/pin_table.py $(FINAL_DIR)/6_final.def $(GRADE22_DIR)/frozen_pins.tcl
+	diff $(GRADE22_PIN_TABLE) $(GRADE22_DIR)/frozen_pins.tcl && echo "pin table: $(GRADE22_PIN_TABLE) equals release 1.1's pins"
 
 # Every layout rule of tools/pnr.mk and tools/views.mk, on release 2.2's
 # netlist, scripts and folders, with the grade's constraints

@@ -33,7 +33,8 @@ PNR_ENV = PNR_DIR=$(PNR_DIR) FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST)
 # The stages use inputs_checksum of the synthesis include.
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(PNR_SDC) $(LIBS) tools/pnr.mk \
-	$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl
+	$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl \
+	$(wildcard $(FLOW_DIR)/pins.tcl)
 LAYOUT_INPUTS = $(PNR_SDC) $(PNR_SHIFT_SDC) $(LIBS) $(FAST_LIBS) tools/pnr.mk $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scenes.tcl
 CTS_INPUTS = $(PNR_DIR)/3_place.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/cts.tcl tools/cts_hook.tcl tools/cts_report.tcl
 ROUTE_INPUTS = $(PNR_DIR)/4_cts.odb $(LAYOUT_INPUTS) $(FLOW_DIR)/route.tcl tools/route_report.tcl
