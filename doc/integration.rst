@@ -47,6 +47,12 @@ Every release has release 1.0's outline, pins and pin order, so each goes into t
      - 281.25 MHz
      - 100 MHz
      - 43.4 mW (runs S15 and S16)
+   * - 2.2
+     - 1.2288 GHz
+     - 614.4 MHz
+     - 307.2 MHz
+     - 100 MHz
+     - 47.0 mW, an upper bound (run S18)
 
 Clocks
 ------

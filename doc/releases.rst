@@ -328,3 +328,107 @@ Open, or resting on estimates
 - The history SRAMs' read clocks still run in 82% of cycles, since the slices read history words in most steps.
 - The layout attempts were judged at placement and after the clock tree by their timing, the clock report and the floorplan check. The power split needs the sign-off's per-instance power of a routed layout, so it was read only on the routed attempts L2 and L4, and the placement picture only on L4. Each attempt took under three minutes to GDS (runs L1 to L4).
 - Release 1.1's items stand, but for the power.
+
+
+Release 2.2
+-----------
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 draws 84.0 mW on the locked workload at 1.2288 GHz, against 43.4 mW for release 1.2 at 1.125 GHz, so a chip with four copies of the speed grade spends about 160 mW more. Release 2.2 is release 2.1's function, rounding at shift 31 included, with release 1.2's power changes: the 15 SRAM clock gates, the slices' coefficient registers with the fill and clear rules of design review J2, the tap gates, and the sample and cascade group gates, all fed from the ungated clock of their domain. Latency (26 cycles), throughput (9.155 cycles a sample), the register map and the interface are release 2.1's (specification, section Release 2.2).
+
+The RTL change is a patch on release 2.1's RTL (``grade22/rtl.patch``). Only the slice file meets both earlier patches: the grade's three multiplier stages and carry-select adders stay, and the gated cascade registers load the grade's carry-select sums. The layout change is a patch on release 1.1's flow (``grade22/flow.patch``) with release 1.2's SRAM gate placement, kept port buffers and spares, and the grade's constraints. Releases 1.0 to 1.2 rebuild unchanged from the same checkout.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Tests came first. The test patches of releases 2.1 and 1.2 do not apply one after the other (design review M1), so release 2.2 has its own, ``grade22/cases_tb.patch``, which puts ``round_shift`` and ``coef_reg`` in the bench's copy. A slice comparison runs release 2.2's slice beside release 2.1's over random write, swap, setting, abort and reset traffic, with operands at the saturation limits and carry boundaries, and compares every tap used, every product, the accumulators, the cascade sums and the status in every cycle. It fails on a copy with the naive fill rule (195,632 mismatches). A copy whose gated cascade registers load the plain sum is the same function, so the comparison passes on it, and the equivalence checker proves the two slices equal. The adder's structure and its timing are left to the sign-off (Unit comparisons, section Release 2.2 slice).
+
+Before the RTL, release 2.1's layout was read with its sign-off's power and parasitics (run A0): 84.045 mW, and +22.1 ps on the third multiplier stage, the tightest of the paths that release 2.2 touches.
+
+The trial synthesis at 813.8 ps gives 37,560 standard cells with 5,831 um2 of cell area and 8,637 flops, 62.8% starting utilization in the frozen outline (run W2). The slice columns and macros are sized from these areas, keeping release 1.0's data flow (design review M5). Three layout attempts followed (runs A1 to A3), and run S18 signed off the third with ``--record``. In the first the tree stage's repair stopped at ``scan_en`` paths into the gates' test enables, which the flow's variant timed with the grade's 445 ps budget; release 2.2's layout constraints time ``scan_en`` from the start of the cycle in that variant only. The second was routed and met timing, but its south-edge pins moved with the macros' M5 straps; the third places the pins from a table of release 1.1's pins and was signed off.
+
+Power by group, from the sign-off's per-instance power at TT on the locked workload (``make power-split-2.1``, ``make power-split-2.2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.1 (A0)
+     - Release 2.2 (S18)
+   * - 8 coefficient SRAMs, Liberty
+     - 26.0 mW
+     - 1.1 mW
+   * - 2 history SRAMs, Liberty
+     - 13.6 mW
+     - 6.0 mW
+   * - averager and shape SRAMs, Liberty
+     - 3.7 mW
+     - 0.6 mW
+   * - the specification's SRAM estimates
+     - 22.0 mW
+     - 22.0 mW
+   * - flops
+     - 9.3 mW (7,191)
+     - 8.1 mW (8,743)
+   * - clock buffers, muxes and gates
+     - 4.3 mW (11 gates)
+     - 3.9 mW (114 gates)
+   * - other logic
+     - 5.2 mW
+     - 5.2 mW
+   * - Total
+     - 84.0 mW
+     - 47.0 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin, toggles a cycle of its domain
+     - Release 2.1
+     - Release 2.2
+   * - coefficient SRAMs (8)
+     - 1.880
+     - 0.007 to 0.008
+   * - history SRAMs, read clock (2)
+     - 2.000
+     - 1.642
+   * - history SRAMs, write clock (2)
+     - 2.000
+     - 0.051
+   * - averager SRAMs (2, clk_div4)
+     - 2.000
+     - 0.125, 0.131
+   * - shape SRAM (clk_div2)
+     - 2.000
+     - 0.101
+
+Other targets: ``make grade22-src``, ``grade22-bench``, ``grade22-synth``, ``grade22-place``, ``grade22-layout``, ``grade22-eq``, ``grade22-views``, ``grade22-abstract-check``, ``grade22-clock-report``, ``grade22-spare-report``, ``grade22-pictures``, ``grade22-worst-paths``, ``grade22-families``, ``grade22-pin-table``, ``grade22-cases``, ``unit-compare-grade22``, ``unit-compare-grade22-bad``, ``power-split-2.1`` and ``power-split-2.2``.
+
+What the chip takes
+~~~~~~~~~~~~~~~~~~~
+
+Every view is new: netlist, SPEF, GDS, LEF abstract and timing models (``make grade22-views``, into ``build/grade22/views``). The pins, the pin order and the outline are those of release 1.1, as the sign-off's frozen check against release 1.1's final DEF shows, and the abstract has release 1.1's size and 234 pins (``make grade22-abstract-check``). The constraints are the grade's functional constraints, release 1.1's shift constraints and the grade's chip-side constraints, and the integration notes apply as for release 2.1. Power is 47.0 mW at TT on the locked workload, an upper bound for the grade's operating point of ten cycles a sample (design review G6), and the static drop is 0.87%.
+
+.. image:: grade22_layout_floorplan.png
+   :alt: Floorplan of release 2.2
+
+Release 2.2's layout from run S18 (`routed layout <grade22_layout.png>`__): the coefficient SRAMs sit in wider slice columns than in the earlier releases, and the pins, the other SRAMs and the straps are where release 1.1 has them.
+
+Signed off
+~~~~~~~~~~
+
+Release 2.2 is signed off at full size in both modes by the ``signoff`` command with the specification's limits and the configuration ``signoff/myna_gbf_grade22.toml`` (record rows ``myna_gbf-grade22``): the locked bench with both cases on release 2.2's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, DRC and LVS, both goals (the period at most 0.8138 ns and the power at most 50.0 mW) and the frozen pins, pin order and outline against release 1.1's final DEF. The project's own checks ran in the same steps: the base checks of releases 1.0 and 2.0, release 2.1's power split, the crossing table, the equivalence checker's proof of the final netlist against release 2.2's RTL, both cases alone and on the naive copy, the slice comparison and its bad copies, floorplan and scan rules, clock skew and insertion at SS and FF in both modes, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the views and their check, the abstract against release 1.1's, the chip-side constraints, the power split and the worst-path table.
+
+Run S18 (``make grade22-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and 28 of its 29 steps passed; the floorplan check failed on a stand-in word left in the layout settings, which commit 4508c7b mended without changing the final DEF (`record of run S18 <../runs/s18_grade22_signoff.rst>`__).
+
+Open, or resting on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Half of the power is the specification's SRAM estimates, the SRAM views are typical only, and the activity comes from a zero-delay run of the locked workload, which runs at 9.155 cycles a sample, faster than the grade's ten.
+- The history SRAMs' read clocks still run in 82% of core cycles, the largest clocked SRAM power left.
+- Setup on ``smp_in_data[20]`` has +6.2 ps, the least margin of the layout (specification, section Release 2.2, Sample-input window).
+- In the functional mode the flow times ``scan_en`` from the start of the cycle, not with the grade's 445 ps (run A1). The sign-off does not time it there.
+- The coefficient register's clear rules for a core reset and an abort, and a fill starting only at an output's first read, change only power, so neither the bench nor the slice comparison can see them (Unit comparisons, section Release 2.2 slice). The new mutant survivor's reason is reasoning, not a proof.
+- Release 2.1's and release 1.2's items that concern the same files stand.

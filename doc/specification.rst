@@ -718,3 +718,117 @@ Power
 ~~~~~
 
 On the locked workload at TT, run S15 gives 43.4 mW against release 1.1's 76.6 mW, within the goal of 50.0. The coefficient SRAMs fall from 23.9 to 1.1 mW, the history SRAMs from 12.5 to 5.5 mW (their read clocks still run in 82% of cycles) and the averager and shape SRAMs from 3.4 to 0.6 mW. The specification's SRAM estimates (22.0 mW) stand, and the standard cells draw 14.2 mW against 14.8. The static drop falls with the power, to 0.88%.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function at the grade's 1.2288 GHz (813.8 ps) with release 1.2's power changes, as a new layout in release 1.1's outline, pins and pin order. Function (rounding at shift 31 included), register map, interface, latency (26 core cycles), throughput (9.155 core cycles a sample) and every limit of release 2.1 stand. The RTL is release 2.1's with ``grade22/rtl.patch``, which carries release 1.2's SRAM clock gates, coefficient register, tap gates and group gates into the grade's slice, so that ``rtl/`` and the earlier releases' patches stay as they are. The layout scripts are release 1.1's with ``grade22/flow.patch``.
+
+RTL
+~~~
+
+Only the slice file meets both the grade's patch and release 1.2's. The grade's three multiplier stages and its carry-select accumulate and cascade adders stay. The coefficient register, its fill and clear rules and the parity rule are those of section Release 1.2 (design review J2, J3), and they act on the coefficient hold register, ahead of the multiplier, so the added stage does not change them: a tap read in cycle r is in the hold register at r + 1 and in its tap register at r + 2, and the earliest read that can hit it is at r + 3. The gated cascade registers load the grade's carry-select sums in the cycle after the last accumulate, as the grade's ungated ones did. The gate table is that of section Release 1.2, with 103 new gates and 114 in all, each with ``scan_en`` as its test enable and each fed from the ungated clock of its domain.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The trial synthesis at 813.8 ps, mapped to scan flops by the floorplan, gives 37,560 standard cells (5,831 um2) and 8,637 flops, and 6,564 um2 of standard cells at the scan flops' area, so the starting utilization in the frozen outline is 62.8% (release 2.1: 35,136 cells, 58.1%; release 1.2: 57.9%). The floorplan check holds release 2.2 to its own start, 62.8% (run W2, design review M5).
+
+Sized from release 1.0's areas, as the grade's and release 1.2's are, the slice columns would start near 70%. The columns and the macros are therefore sized from release 2.2's own areas, with release 1.0's data flow: history SRAMs west, coefficient SRAMs across the middle in slice order, averager SRAMs north-east and the shape SRAM south-east. Each slice column is 10.314 um wide, against 9.234 um before. The pins stay release 1.1's. The floorplan places them from a table of release 1.1's pins (``grade22/frozen_pins.tcl``), which ``scripts/pin_table.py`` writes from release 1.1's final DEF and ``make grade22-pin-table`` checks against it, because the pin rows of release 1.0's floorplan avoid the M5 straps of the macros, and those move with the columns (run A2). The layout carries the grade's spare cells: 106 groups, 636 cells, 0.94% of the cell area (run S18).
+
+Constraints
+~~~~~~~~~~~
+
+Release 2.2 is timed with the grade's constraints (``constraints/myna_gbf_grade_func.sdc`` and ``constraints/myna_gbf_shift.sdc``) in sign-off. The layout reads ``constraints/myna_gbf_grade22_func.sdc``, which sources the grade's and changes one thing in the flow's variant, where ``scan_en`` is free: ``scan_en`` counts from the registers' mean clock arrival with no outside delay, in place of the grade's 445 ps. It reaches the test enables of 114 clock gates, whose clock pins arrive up to 130 ps before the registers', and at 813.8 ps the grade's budget could not be met there, which stopped the tree stage's repair (run A1). ``scan_en`` is low in functional use and changes only under ``scan_clk``, so the specification sets no budget on it in the functional mode.
+
+Timing
+~~~~~~
+
+Every limit stands at the grade's period. The paths that release 2.2 adds or moves, at SS in run S18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 2.1 (A0)
+     - Release 2.2 (S18)
+   * - SRAM read data or tap register into the coefficient hold register
+     - +321.2 ps
+     - +187.2 ps
+   * - Multiplier stage 1, 2, 3
+     - +29.5, +47.4, +22.1 ps
+     - +27.4, +38.4, +67.0 ps
+   * - Accumulators (Q, I)
+     - +28.3, +41.1 ps
+     - +38.2, +40.5 ps
+   * - Cascade adders (Q, I)
+     - +37.8, +39.4 ps
+     - +37.5, +34.4 ps
+   * - Gate enables: slice root, coefficient SRAM, history read, taps, samples, cascade
+     -
+     - +121.4, +205.1, +219.1, +307.2, +351.4, +393.7 ps
+
+The slice slacks are by register family, from the layout's endpoint slacks on the sign-off parasitics (``make grade22-families``). The hold register loses 134 ps to the tap multiplexer and its select. The gate enables are the clock-gating setup checks at the gates' enable pins, read on the same parasitics, and they keep over 120 ps in hand (design review M3). The third stage, which the plan expected at +7 to +10 ps (design review M4), gains from slice columns 11.7% wider than release 2.1's, and the first stage is now the slice's tightest.
+
+Sample-input window
+~~~~~~~~~~~~~~~~~~~
+
+The port delays count from the registers' mean clock arrival, and an input path gets no CRPR, so OCV acts on the whole reference latency and the whole capture latency (design review M2). Pin to D must be at most 813.8 - 25 - 580 - (late reference latency - early capture latency) - setup at SS, and at least 8 + (late capture latency - early reference latency) + hold at FF. From release 2.2's own tree (run S18, func), with a late reference latency of 276.2 ps at SS and an early one of 133.8 ps at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Setup window at SS
+     - Pin to D at SS
+     - Hold window at FF
+     - Pin to D at FF
+   * - ``sample_valid`` (asynchronous-clear flop behind a scan mux)
+     - at most 141.3 ps (capture 231.8 ps, setup 23.1 ps)
+     - 117.9 ps, +23.4 ps
+     - at least 42.7 ps (capture 154.7 ps, hold 13.8 ps)
+     - 57.8 ps, +15.1 ps
+   * - ``sample_data`` (scan flop)
+     - at most 149.0 ps (capture 232.9 ps, setup 16.5 ps)
+     - 142.8 ps, +6.2 ps
+     - at least 39.0 ps (capture 156.7 ps, hold 8.0 ps)
+     - 53.4 ps, +14.5 ps
+
+``sample_data`` setup is the layout's worst slack.
+
+Clocks
+~~~~~~
+
+The 12 core SRAM gates drive their pins directly, as ``ICGx8DC`` after repair, and the three divided ones through a buffer, and the pins see 21 to 32 ps of transition at SS. In run S18 the 12 core SRAM clock pins land at 275.0 to 283.6 ps at SS, at the late end of the core tree (265.6 to 283.6 ps). Skew within each domain is at most 18.7 ps, across domains at most 27.7 ps, and insertion 283.6 ps (core) and 282.0 ps (divided), within 80, 350 and 420 ps.
+
+Power
+~~~~~
+
+On the locked workload at TT, run S18 gives 47.0 mW against release 2.1's 84.0 mW, within the goal of 50.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.1 (A0)
+     - Release 2.2 (S18)
+   * - Coefficient SRAMs
+     - 26.0 mW
+     - 1.1 mW
+   * - History SRAMs
+     - 13.6 mW
+     - 6.0 mW
+   * - Averager and shape SRAMs
+     - 3.7 mW
+     - 0.6 mW
+   * - The specification's SRAM estimates
+     - 22.0 mW
+     - 22.0 mW
+   * - Flops, clock buffers and muxes, clock gates, other logic
+     - 18.8 mW
+     - 17.2 mW
+   * - Total
+     - 84.0 mW
+     - 47.0 mW
+
+The history SRAMs' read clocks still run in 82% of core cycles (1.642 toggles a cycle), the largest clocked SRAM power left. The static drop falls from 2.52% to 0.87%. Both are upper bounds for the grade's operating point, since the locked workload runs at 9.155 cycles a sample (design review G6).

@@ -389,6 +389,57 @@ One row per run that decided something. Each run is named by its stage and a num
      - 6,447 / 6,447 / 5,725
      - all SIGNOFF PASS with record; DEFs equal to S12's, S10's and S8's
 
+   * - W2
+     - d7f9d01
+     - trial synthesis of release 2.2 at 813.8 ps, floorplan
+     - not placed
+     - 
+     - not run
+     - not routed
+     - not routed
+     - 6,564 at the scan flops' area
+     - 37,560 cells, 62.8% starting utilization
+   * - A0
+     - 556a369
+     - release 2.1's layout read with its sign-off's power and parasitics
+     - sign-off +7.4 (family table: third stage +22.1)
+     - 0
+     - +9.85 (FF)
+     - 0
+     - 0
+     - 6,447
+     - 84.045 mW, the before column
+   * - A1 to A3
+     - d7f9d01 to 4508c7b
+     - release 2.2's layout attempts, to the tree (A1) and to GDS (A2, A3)
+     - A3: flow +8.4, sign-off +6.16
+     - 0
+     - A3: +10.15 (FF)
+     - 0
+     - 0
+     - 7,226 (A3)
+     - A1 stopped at scan_en; A2 moved ten pins; A3 signed off by S18
+   * - K7
+     - 4508c7b
+     - release 2.2's checks on bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check failed on its bad input
+   * - S18
+     - 1db5797
+     - ``make grade22-signoff`` with ``--record``
+     - sign-off +6.16
+     - 0
+     - +10.15 (FF)
+     - 0
+     - 0
+     - 7,226
+     - SIGNOFF PASS, 30 checks, 28 of 29 steps (floorplan check, mended in 4508c7b with the same DEF), 46.99 mW
+
 Records:
 
 - S1, first synthesis and the choice of ``SLICES``: ``s1_first_synthesis.rst``
@@ -429,3 +480,7 @@ Records:
 - S15, the sign-off of release 1.2, with the power split, the clock reports, the spare report and the worst-path table: ``s15_lowpower_signoff.rst``
 - S16, the release run of release 1.2: ``s16_release_1_2.rst``
 - S17, releases 2.1, 2.0 and 1.1 signed off again beside release 1.2, and CI: ``s17_releases_beside_1_2.rst``
+- W2, the trial synthesis of release 2.2 and its starting utilization: ``w2_trial_synthesis.rst``
+- A0 to A3, release 2.1 read before, and the layout attempts of release 2.2: ``a1_grade22_layouts.rst``
+- K7, release 2.2's checks seen to fail: ``k7_checks_seen_to_fail.rst``
+- S18, the sign-off of release 2.2, with the power split, the clock reports and the spare report: ``s18_grade22_signoff.rst``

@@ -47,6 +47,22 @@ myna_gbf-grade21,setup_slack_ns,0.007396
 myna_gbf-grade21,synth_cells,35013
 myna_gbf-grade21,timed_endpoints,28053
 myna_gbf-grade21,wire_length_um,228823
+myna_gbf-grade22,bench_cycles_per_sample,9.155
+myna_gbf-grade22,bench_latency_cycles,26
+myna_gbf-grade22,bench_regen_cycles,329
+myna_gbf-grade22,cell_area_um2,7226.08
+myna_gbf-grade22,core_area_um2,14371.2
+myna_gbf-grade22,die_area_um2,15448.5
+myna_gbf-grade22,excepted_endpoints,24
+myna_gbf-grade22,exceptions,11
+myna_gbf-grade22,hold_slack_ns,0.010149
+myna_gbf-grade22,max_delays_ns,0.8138
+myna_gbf-grade22,period_ns,0.8138
+myna_gbf-grade22,power_mw,46.9935
+myna_gbf-grade22,setup_slack_ns,0.006156
+myna_gbf-grade22,synth_cells,37560
+myna_gbf-grade22,timed_endpoints,34235
+myna_gbf-grade22,wire_length_um,257481
 myna_gbf-lowpower,bench_cycles_per_sample,9.155
 myna_gbf-lowpower,bench_latency_cycles,25
 myna_gbf-lowpower,bench_regen_cycles,329
