@@ -42,7 +42,7 @@ A0: release 2.1 before the change
 
 ``make power-split-2.1`` runs the sign-off's power and parasitics checks on release 2.1's final layout (its DEF equals run S12's) and splits the power by group. It gives the before column of the power table: 84.045 mW, with every SRAM clock pin toggling in nearly every cycle of its domain (coefficient SRAMs 1.880 toggles a cycle, the others 2.000).
 
-The paths that release 2.2 changes, from the endpoint slacks of the routed layout on the same sign-off parasitics (SS, func, the laypnr timer of ``scripts/endpoint_families.tcl``, which gives the sample inputs 1.8 ps less than the sign-off):
+The paths that release 2.2 changes, from the endpoint slacks of the routed layout on the same sign-off parasitics (SS, func, the layout tool's timer in ``scripts/endpoint_families.tcl``, which gives the sample inputs 1.8 ps less than the sign-off):
 
 .. list-table::
    :header-rows: 1
