@@ -85,4 +85,4 @@ The spare report after the ECO (``make grade21-spare-report``) lists the five sp
 
 The largest distance from any point of the core to a free spare of each kind is unchanged (29.5 to 30.6 um). ``doc/grade21_eco.png`` (``make grade21-pictures``) shows the changed nets and the used spares.
 
-Equivalence took two tries. Guided by the grade's synthesis stages, eqcheck had found nothing after 30 minutes and was stopped, since the first step of that ladder (the grade's RTL) differs from 2.1's RTL at ``round_bias[30]``. Guided by the stages of 2.1's own synthesis it proved the final netlist equal to 2.1's RTL in 10 s, and ``make grade21-eq`` now uses those.
+Equivalence took two tries. Guided by the grade's synthesis stages, the equivalence checker had found nothing after 30 minutes and was stopped, since the first step of that ladder (the grade's RTL) differs from 2.1's RTL at ``round_bias[30]``. Guided by the stages of 2.1's own synthesis it proved the final netlist equal to 2.1's RTL in 10 s, and ``make grade21-eq`` now uses those.

@@ -43,4 +43,4 @@ Each check that release 2.1 added or changed was run once on an input that it mu
      - the grade's final netlist, without the ECO, against 2.1's RTL with 2.1's stages
      - exit 2, ``INCONCLUSIVE: no relation between the registers was found``, after 15 minutes
 
-The equivalence run on the bad netlist fails, as any answer but a proof does, but it gives no counterexample: eqcheck could not pair the registers once ``round_bias[30]`` differed, so it does not name the fault. The rounding case and the unit comparison name it. The floorplan check's change (fill left out of the placed utilization) was not run on a new bad input: the utilization rule itself is unchanged, and its bad layouts of K2 have no fill.
+The equivalence run on the bad netlist fails, as any answer but a proof does, but it gives no counterexample: the equivalence checker could not pair the registers once ``round_bias[30]`` differed, so it does not name the fault. The rounding case and the unit comparison name it. The floorplan check's change (fill left out of the placed utilization) was not run on a new bad input: the utilization rule itself is unchanged, and its bad layouts of K2 have no fill.
