@@ -421,7 +421,7 @@ Signed off
 
 Release 2.2 is signed off at full size in both modes by the ``signoff`` command with the specification's limits and the configuration ``signoff/myna_gbf_grade22.toml`` (record rows ``myna_gbf-grade22``): the locked bench with both cases on release 2.2's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, DRC and LVS, both goals (the period at most 0.8138 ns and the power at most 50.0 mW) and the frozen pins, pin order and outline against release 1.1's final DEF. The project's own checks ran in the same steps: the base checks of releases 1.0 and 2.0, release 2.1's power split, the crossing table, the equivalence checker's proof of the final netlist against release 2.2's RTL, both cases alone and on the naive copy, the slice comparison and its bad copies, floorplan and scan rules, clock skew and insertion at SS and FF in both modes, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the views and their check, the abstract against release 1.1's, the chip-side constraints, the power split and the worst-path table.
 
-Run S18 (``make grade22-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and 28 of its 29 steps passed; the floorplan check failed on a stand-in word left in the layout settings, which commit 4508c7b mended without changing the final DEF (`record of run S18 <../runs/s18_grade22_signoff.rst>`__).
+Run S18 (``make grade22-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and 28 of its 29 steps passed; the floorplan check failed on a stand-in word left in the layout settings, which commit 4508c7b mended without changing the final DEF (`record of run S18 <../runs/s18_grade22_signoff.rst>`__). Release 2.2 is commit 01f8654. Run S19, ``make grade22-signoff`` from a clean checkout of 01f8654 with an empty build folder, rebuilt releases 1.0, 1.1, 2.0 and 2.1, each with its release run's final DEF, and release 2.2, whose final DEF equals S18's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against release 2.2's rows included. All 29 steps passed (`record of run S19 <../runs/s19_release_2_2.rst>`__). In two more clean checkouts of 01f8654, ``make signoff``, ``make grade-signoff``, ``make grade21-signoff`` and ``make lowpower-signoff`` signed off releases 1.1, 2.0, 2.1 and 1.2 again, each with its release run's final DEF (run S20).
 
 Open, or resting on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -439,6 +439,26 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 7,226
      - SIGNOFF PASS, 30 checks, 28 of 29 steps (floorplan check, mended in 4508c7b with the same DEF), 46.99 mW
+   * - S19
+     - 01f8654
+     - ``make grade22-signoff`` from a clean clone, empty build folder
+     - sign-off +6.16
+     - 0
+     - +10.15 (FF)
+     - 0
+     - 0
+     - 7,226
+     - SIGNOFF PASS with record, 31 checks, 29 of 29 steps, 46.99 mW; DEF equal to S18's
+   * - S20
+     - 01f8654
+     - ``make signoff``, ``grade-signoff``, ``grade21-signoff`` and ``lowpower-signoff`` in two more clean clones, and CI
+     - sign-off +29.7 / +7.4 / +7.4 / +21.7
+     - 0
+     - +12.3 / +9.85 / +9.85 / +10.9 (FF)
+     - 0
+     - 0
+     - 5,725 / 6,447 / 6,447 / 6,524
+     - all SIGNOFF PASS with record; DEFs equal to S8's, S10's, S13's and S16's; CI 33 of 33
 
 Records:
 
@@ -484,3 +504,5 @@ Records:
 - A0 to A3, release 2.1 read before, and the layout attempts of release 2.2: ``a1_grade22_layouts.rst``
 - K7, release 2.2's checks seen to fail: ``k7_checks_seen_to_fail.rst``
 - S18, the sign-off of release 2.2, with the power split, the clock reports and the spare report: ``s18_grade22_signoff.rst``
+- S19, the release run of release 2.2: ``s19_release_2_2.rst``
+- S20, releases 1.1, 2.0, 2.1 and 1.2 signed off again beside release 2.2, and CI: ``s20_releases_beside_2_2.rst``

@@ -2,15 +2,15 @@
 
 Myna-GBF is the guard-band receive filter of one receive antenna in a subband-full-duplex radio unit. It takes the 100 MHz carrier as 16-bit complex samples at 122.88 Msps, keeps the uplink subband with a 64-tap polyphase decimate-by-2 FIR, and returns it at 61.44 Msps. Once per downlink slot it regenerates the filter coefficients from the leakage that the radio unit's FFT block reports, and swaps them in at a slot boundary. It is built in ASAP7 with on-block 2:1 and 4:1 clock dividers and 13 SRAMs, hardened flat as one block, `myna_gbf`, at 1.125 GHz (releases 1.1 and 1.2) and at 1.2288 GHz (the speed grade, releases 2.1 and 2.2).
 
-![Floorplan of release 1.1's signed-off layout](doc/layout_floorplan.png)
+<img src="doc/layout_floorplan.png" width="450" alt="Floorplan of release 1.1's signed-off layout">
 
 Release 1.1's signed-off layout from runs S7 and S8: SRAMs in light green, standard cells in grey, pins on the die edge, and the M9 (orange, upright) and M8 (cyan, across) supply straps. The history SRAMs are on the west edge, the coefficient SRAMs across the middle, the averager SRAMs north-east and the shape SRAM south-east. Releases 2.0, 2.1 and 1.2 keep these SRAMs, pins and straps where they are. Release 2.2 keeps the pins and straps and widens the slice columns.
 
 ## Targets and results
 
-Each column is the release run from a clean checkout named in its heading, or for release 2.2 so far its recording run. Runs S7, S9, S12, S15 and S18 made the same layouts with `--record`.
+Each column is the release run from a clean checkout named in its heading. Runs S7, S9, S12, S15 and S18 made the same layouts with `--record`.
 
-| Target | Limit | Release 1.1 (de81cd9, S8) | Release 2.0 (4a9f088, S10) | Release 2.1 (c267c68, S13) | Release 1.2 (05607df, S16) | Release 2.2 (S18) |
+| Target | Limit | Release 1.1 (de81cd9, S8) | Release 2.0 (4a9f088, S10) | Release 2.1 (c267c68, S13) | Release 1.2 (05607df, S16) | Release 2.2 (01f8654, S19) |
 |---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS, both modes | pass | pass | pass | pass | pass |
 | clk_core period (clk_div2, clk_div4) | | 888.9 ps (1,777.8, 3,555.6) | 813.8 ps (1,627.6, 3,255.2) | 813.8 ps (1,627.6, 3,255.2) | 888.9 ps (1,777.8, 3,555.6) | 813.8 ps (1,627.6, 3,255.2) |
@@ -42,7 +42,7 @@ Paths through the SRAMs rest on their typical-only timing views, and power and d
 - 2.0: commit 4a9f088, run S10. The speed grade, a new layout at 1.2288 GHz in 1.1's outline and pins. Signed off, superseded by 2.1 because it truncates at `OUT_SHIFT` = 31.
 - 2.1: commit c267c68, run S13. Release 2.0 with the rounding at shift 31 mended by a metal-only ECO. Signed off, superseded by 2.2 where power counts.
 - 1.2: commit 05607df, run S16. Release 1.1's function at 43.4 mW in place of 76.6 mW, with SRAM clock gates and coefficient registers, as a new layout in 1.1's outline and pins. Signed off.
-- 2.2: run S18. Release 2.1's function at 47.0 mW in place of 84.0 mW, with release 1.2's SRAM clock gates and coefficient registers in the grade's slice, as a new layout at 1.2288 GHz in 1.1's outline and pins. Signed off by run S18 with `--record`; the release run from a clean checkout follows.
+- 2.2: commit 01f8654, run S19. Release 2.1's function at 47.0 mW in place of 84.0 mW, with release 1.2's SRAM clock gates and coefficient registers in the grade's slice, as a new layout at 1.2288 GHz in 1.1's outline and pins. Signed off, the current speed grade.
 
 What changed in each release and why, how it was made and what the chip takes are in the [release notes](doc/releases.rst).
 
@@ -52,13 +52,13 @@ What changed in each release and why, how it was made and what the chip takes ar
 - All releases: the SRAMs have no layout, so DRC and LVS take their LEF abstracts. ASAP7 has no LVS deck, so LVS traces the metal to the cells' pins and extracts no device.
 - All releases: the DRC deck ran on the windows that sign-off chose (36 of 176 in run S8), and markers in rules that stock blocks also break are not judged (23,395 in S8).
 - All releases: the timing models carry `clk_core` only, so the divided-clock ports rely on the chip-side constraints (run T1).
-- All releases: eight slices, the most that the shape memory allows, synthesize to about 31,400 cells (35,100 at the grade), short of the planned 50,000. The lock's `cells = 100000` is twice the requirements' figure and fails nothing, so it is not a pending row.
+- All releases: eight slices, the most that the shape memory allows, synthesize to about 31,400 cells (35,100 at the grade, 37,600 in release 2.2), short of the planned 50,000. The lock's `cells = 100000` is twice the requirements' figure and fails nothing, so it is not a pending row.
 - All releases: the skew and insertion targets and the SLVT cap are not in the locked limits. The project's clock report and Vt check measure them.
 - All releases: the testbench does not step some status copies and flags against a read or a drain (Testbench, section Not checked).
-- All releases: a block's hold reads 4 to 6 ps worse inside the chip's flat timing, so the FF hold margins of 12.3 ps (1.1, S8), 10.9 ps (1.2, S16) and 9.9 ps (2.0 and 2.1, S10 and S13) have little to spare.
+- All releases: a block's hold reads 4 to 6 ps worse inside the chip's flat timing, so the FF hold margins of 12.3 ps (1.1, S8), 10.9 ps (1.2, S16), 9.9 ps (2.0 and 2.1, S10 and S13) and 10.2 ps (2.2, S19) have little to spare.
 - 1.1: the static drop is 2.37% of the 3% limit with ideal supplies on the 14 M9 straps of each rail (S8). The chip's grid adds its own drop.
 - 1.1: the ECO's registers share their neighbours' clock leaves, so clk_core skew rose from 17.7 to 22.5 ps (S7).
-- 1.1, 2.0, 2.1, 1.2 and 2.2: three, four, five, four and four mutants survive. None changes behaviour that the specification defines, and for 2.1's `hold_valid` and 1.2's coefficient register the reason is reasoning on the RTL, not a proof (Testbench, section Surviving mutants).
+- 1.1, 2.0, 2.1, 1.2 and 2.2: three, four, five, four and four mutants survive. None changes behaviour that the specification defines, and for 2.1's `hold_valid` and the coefficient register of 1.2 and 2.2 the reason is reasoning on the RTL, not a proof (Testbench, section Surviving mutants).
 - 2.0 and 2.1: the sample-input margins are +7.4 ps setup and +9.9 ps hold (design review G3). `smp_in_valid` takes 153.4 ps from pin to D, more than the plan's window of 143.5 ps, with positive sign-off slack (S10).
 - 2.0 and 2.1: power (84.0 mW) and static drop (2.52%) are upper bounds for the grade's operating point (design review G6, S9).
 - 2.0: its erratum. At `OUT_SHIFT` = 31 it truncates instead of rounding, so a chip that holds 2.0 must not use shift 31 (interface, section Erratum of speed grade 2.0).
@@ -71,7 +71,6 @@ What changed in each release and why, how it was made and what the chip takes ar
 - 2.2: setup on the sample input `smp_in_data[20]` has +6.2 ps, the least margin of the layout (specification, section Release 2.2). Power (47.0 mW) and drop (0.87%) are upper bounds, half the power is the specification's SRAM estimates, and the history SRAMs' read clocks still run in 82% of cycles.
 - 2.2: the flow's own timing of `scan_en` in the functional mode counts from the start of the cycle, not with the grade's 445 ps (run A1). The specification sets no functional budget on it, and the sign-off holds it low there.
 - 2.2: the coefficient register's clear on a core reset or an abort, and a fill starting only at an output's first read, change only power, so neither the bench nor the slice comparison can see them. A copy with the plain cascade sum is the same function, proved by the equivalence checker, and only the sign-off's timing tells it apart (run K7).
-- 2.2: four mutants survive, those of release 1.2; the coefficient register's is reasoning, not a proof.
 
 ## Building and testing
 
@@ -81,7 +80,7 @@ CI runs `bash .ci/run`, which calls the test command:
 
     make test
 
-CI runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the RTL of releases 1.1, 1.2 and 2.2, and takes releases 1.0, 1.2 and 2.2 through synthesis, floorplan and placement with the floorplan check and the early sign-off. It also runs the model's unit checks, checks the committed cases against their generator, proves release 1.0's placed netlist equal to its RTL, flushes every scan chain, checks the crossing tables of releases 1.1 and 2.2, and plays the rounding and coefficient register cases and the unit comparisons with their bad inputs. Speed grade 2.0's bench and layout through placement and release 2.1's bench are left to their release runs (`make grade-signoff`, `make grade21-signoff`), since later releases only read their patches and change none of their inputs. It ends with a line `N passed, M failed`. The first run of this list, on commit 1db5797, took 1,117 s for 33 steps and failed release 2.2's floorplan check, which commit 4508c7b mended (run S18).
+CI runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the RTL of releases 1.1, 1.2 and 2.2, and takes releases 1.0, 1.2 and 2.2 through synthesis, floorplan and placement with the floorplan check and the early sign-off. It also runs the model's unit checks, checks the committed cases against their generator, proves release 1.0's placed netlist equal to its RTL, flushes every scan chain, checks the crossing tables of releases 1.1 and 2.2, and plays the rounding and coefficient register cases and the unit comparisons with their bad inputs. Speed grade 2.0's bench and layout through placement and release 2.1's bench are left to their release runs (`make grade-signoff`, `make grade21-signoff`), since later releases only read their patches and change none of their inputs. It ends with a line `N passed, M failed`. CI passed 33 of 33 steps in 1,200 s beside release runs of run S20, and in 1,624 s beside three of them (run S20).
 
 Each release is signed off from a clean checkout to GDS by one target, which rebuilds the releases that it rests on, runs the project's own checks and the sign-off command, and writes the worst-path table. The targets read the repository's history for their base checks.
 
