@@ -250,21 +250,21 @@ Rows M1 to M5 are the findings on the plan of release 2.2, the speed grade at lo
      - The grade's sample-input window (at most 143.5 ps pin to D at SS, at least 32.3 ps at FF) was carried over. An input path gets no CRPR, so OCV on the reference and capture latencies moves the window with the tree. With release 1.2's tree a ``sample_data`` path built to 143.5 ps misses setup by 6.8 ps, and a ``sample_valid`` path built to 32.3 ps misses hold by 12.8 ps.
      - minor
      - The window is a formula of the late and early latencies, setup and hold, read from release 2.2's own layout for each flop type (specification, section Release 2.2).
-     - The sign-off's setup at SS and hold at FF on the sample inputs; the worst-path table's sample-input rows (run A2: +3.97 ps setup on ``smp_in_valid``, +10.25 ps hold on ``smp_in_data[8]``)
+     - The sign-off's setup at SS and hold at FF on the sample inputs; the worst-path table's sample-input rows (run S18: +6.16 ps setup on ``smp_in_data[20]``, +14.45 ps hold on ``smp_in_data[1]``; run A2 had +3.97 ps setup on ``smp_in_valid``)
    * - M3
      - The enable budget of about 700 ps was that of 1.125 GHz. At 813.8 ps it is 575 to 645 ps.
      - minor
      - The plan quotes 575 to 645 ps.
-     - The sign-off's clock-gating setup checks (run A2 and the release runs)
+     - The sign-off's clock-gating setup checks; the enables read on the sign-off's parasitics (run S18: slice root gates +121.4 ps, coefficient SRAM gates +205.1 ps)
    * - M4
      - The plan expected +14 ps on the multiplier from an 8 ps tree cost, comparing a first-stage endpoint of release 1.1 with a product endpoint of release 1.2. After CRPR the product path's clock term is -12.8 ps in release 1.2 and -15.0 ps in 2.1, and release 1.2 lost about 15 ps from placement to sign-off, so about +7 to +10 ps is expected.
      - minor
      - The plan gives the recomputed figure, and the third stage is read first after the tree.
-     - The sign-off's setup at SS; the endpoint slacks by register family (run A2: third stage +70.9 ps, first stage +33.5 ps, Q accumulator +31.1 ps)
+     - The sign-off's setup at SS; the endpoint slacks by register family (run S18: third stage +67.0 ps, first stage +27.4 ps, Q accumulator +38.2 ps)
    * - M5
      - Sized from release 1.0's column areas, as releases 2.0 and 1.2 are, each slice column starts near 70% with release 2.2's slice, against about 62% in the grade's columns, and the floorplan check holds the start to 58% within half a point, so the first floorplan fails.
      - minor
      - The columns and the macro placement are sized from release 2.2's own areas, keeping the data flow, with the frozen pins still placed from release 1.0's areas. The floorplan check holds release 2.2 to its own start, 62.8% (run W2).
-     - The floorplan check on the placed design; global route without overflow (runs W2, A2)
+     - The floorplan check on the placed design; global route without overflow (runs W2, A3, S18)
 
 The review left the ``scan_en`` tree into the gates' test enables unchecked. In run A1 the flow's own timing of that tree, with the grade's 445 ps budget, stopped the tree stage's repair, so release 2.2's layout constraints time ``scan_en`` from the start of the cycle in the flow's variant. The sign-off holds ``scan_en`` low in the functional mode and times it on ``scan_clk`` in the shift mode, as before.
