@@ -25,6 +25,7 @@ include tools/units.mk
 include tools/lowpower.mk
 include tools/coef_case.mk
 include tools/grade22.mk
+include tools/compact.mk
 
 # MODEL AND CASES
 

@@ -23,6 +23,11 @@ set target_utilization [expr {[info exists expected_start_utilization] ? $expect
 set target_aspect 1.5
 set aspect_tolerance 0.01
 set placed_utilization_limit 0.70     ;# room left for the clock tree and hold buffers
+# A layout in an outline of its own (release 3.0) names its own placed limit
+# in its settings, derived in the specification
+if {[info exists expected_placed_utilization_limit]} {
+    set placed_utilization_limit $expected_placed_utilization_limit
+}
 set top_signal_layer M7
 set target_power_layers {M8 M9}
 set target_chains 8
@@ -108,7 +113,7 @@ set placed [expr {$placed_area / $core_area}]
 puts [format "placed utilization: %.2f%% (cells, taps and macros), fill %.2f%%" [expr {100 * $placed}] \
     [expr {100 * $filler_area / $core_area}]]
 if {$placed > $placed_utilization_limit} {
-    fail [format "placed utilization %.2f%% is over %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
+    fail [format "placed utilization %.2f%% is over %.1f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
 }
 if {$unplaced} {
     fail "$unplaced instances are not placed"
@@ -211,8 +216,73 @@ foreach inst $macros {
     }
 }
 
+# STACKED MACROS
+# Two macros of different kinds that share an x range (the averager pair and
+# the shape SRAM) leave between them either no more than their two halos, so
+# that no row is stranded, or a real channel as wide as the flow's
+# narrow-channel setting. The history pair is one stack by design.
+foreach a $macros {
+    set box_a [$a getBBox]
+    foreach b $macros {
+        set box_b [$b getBBox]
+        if {$a eq $b || [$box_b yMin] < [$box_a yMax] || [$a getMaster] eq [$b getMaster]} {
+            continue
+        }
+        if {min([$box_a xMax], [$box_b xMax]) - max([$box_a xMin], [$box_b xMin]) <= 0} {
+            continue
+        }
+        set gap [um [expr {[$box_b yMin] - [$box_a yMax]}]]
+        if {$gap > 2 * $macro_halo + 0.001 && $gap < $narrow_channel} {
+            fail [format "%s stands %.2f um above %s: more than two halos and less than a %.1f um channel" \
+                [$b getName] $gap [$a getName] $narrow_channel]
+        }
+    }
+}
+
 # PINS
 set top_level [layer_level $top_signal_layer]
+
+# Pins on the north and south edges are on M5 and stand clear in x of the
+# M5 supply straps that reach their edge of the core. A layout whose pins
+# are its own (release 3.0, pins_clear_of_macro_straps) keeps them clear of
+# every M5 strap, those over the SRAMs included, as its pin rows place them.
+set all_straps [expr {[info exists pins_clear_of_macro_straps] && $pins_clear_of_macro_straps}]
+set reach [expr {round(1.0 * $dbu)}]
+set m5_straps {}
+foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $pin_layer_vertical} {
+                continue
+            }
+            set south [expr {$all_straps || [$box yMin] <= [$core yMin] + $reach}]
+            set north [expr {$all_straps || [$box yMax] >= [$core yMax] - $reach}]
+            lappend m5_straps [list [$box xMin] [$box xMax] $south $north]
+        }
+    }
+}
+if {$m5_straps eq {}} {
+    fail "no $pin_layer_vertical supply straps found"
+}
+set pins_on_straps 0
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $pin_layer_vertical} {
+                continue
+            }
+            set edge [expr {[$box yMin] <= [$die yMin] ? 2 : 3}]
+            foreach span $m5_straps {
+                if {[lindex $span $edge] && [$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} {
+                    fail "pin [$bterm getName] at x [format %.3f [um [$box xMin]]] um lies on an $pin_layer_vertical strap"
+                    incr pins_on_straps
+                    break
+                }
+            }
+        }
+    }
+}
+puts "pins on $pin_layer_vertical straps: $pins_on_straps, against [llength $m5_straps] strap shapes ([expr {$all_straps ? "all" : "those that reach the pin edges"}])"
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
