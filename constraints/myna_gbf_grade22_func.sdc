@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] myna_gbf_grade_func.sdc]
 
 # SCAN ENABLE IN THE FLOW
 # The flow leaves scan_en free, so that it reaches every scan flop and the
-# test enables of the 129 clock gates. It is low in functional use and
+# test enables of the 114 clock gates. It is low in functional use and
 # changes only under scan_clk, so the south-edge budget of 445 ps that the
 # grade's variant gives it is no requirement of the specification. Against
 # the gates' early clock it cannot be met at 813.8 ps, and the repair

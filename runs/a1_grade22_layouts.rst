@@ -74,7 +74,7 @@ The hold register's SRAM path has over 300 ps in hand, so the tap multiplexer in
 A1: the tree stage stuck at scan_en
 -----------------------------------
 
-Placement met timing with ideal clocks (clk_core +37.3 ps, clk_div2 +38.3 ps, clk_div4 +46.3 ps, no failing endpoint; release 2.1's placement gave +25.3 ps) and the picture showed no hole or pile-up. After the tree all three clocks failed setup: clk_core -23.6 ps over 123 endpoints, clk_div2 -24.1 ps over 422, clk_div4 -35.8 ps over 267. Of the 200 failing register families, 186 start at ``scan_en``. The flow's variant leaves ``scan_en`` free with the grade's south-edge budget of 445 ps, and it now reaches the test enables of 129 clock gates, whose clock pins arrive up to 130 ps before the registers' mean. At the worst, the averager's upper SRAM gate, the input delay, eight buffers and their wire, the uncertainty (85 ps on clk_div4), the setup and the gate's early clock (114.2 ps) add up to 849.6 ps against the 813.8 ps period.
+Placement met timing with ideal clocks (clk_core +37.3 ps, clk_div2 +38.3 ps, clk_div4 +46.3 ps, no failing endpoint; release 2.1's placement gave +25.3 ps) and the picture showed no hole or pile-up. After the tree all three clocks failed setup: clk_core -23.6 ps over 123 endpoints, clk_div2 -24.1 ps over 422, clk_div4 -35.8 ps over 267. Of the 200 failing register families, 186 start at ``scan_en``. The flow's variant leaves ``scan_en`` free with the grade's south-edge budget of 445 ps, and it now reaches the test enables of 114 clock gates, whose clock pins arrive up to 130 ps before the registers' mean. At the worst, the averager's upper SRAM gate, the input delay, eight buffers and their wire, the uncertainty (85 ps on clk_div4), the setup and the gate's early clock (114.2 ps) add up to 849.6 ps against the 813.8 ps period.
 
 The repair works from the worst end, and it stopped once its steps at those ends gained less than they cost (its log: 2,680 ends left, "some ... may be within reach"). The 14 slice paths left short were the first multiplier stage (-21.2 ps), the second (-15.8 ps), the accumulators (-12.6 ps) and one cascade path (-1.4 ps). On release 2.2 the hold register's output also loads the eight tap registers, so its net carries about twice release 2.1's fanout (17 loads on the flop, 22 on the inverter after it), and the first stage needed the repair more than release 2.1's did.
 
@@ -105,3 +105,5 @@ The floorplan of release 2.2 now places the signal pins from a table of release 
 - flow at the end: clk_core +8.4 ps, clk_div2 +101.9 ps, clk_div4 +58.6 ps, hold +10.5 ps at FF.
 
 A sign-off run of the frozen check alone (``--out build/signoff/a3_frozen``) passed, with pins, pin order and outline equal to release 1.1's. Run S18 is the release steps and the recording sign-off on this layout.
+
+Correction: this record first said that ``scan_en`` reaches 129 clock gates. No file of the run gives that figure, and it is wrong. The count is 114, read with ``python3 scripts/clock_gate_enables.py`` from release 2.2's synthesized netlist (``build/grade22/synth/myna_gbf.synth.v``: 114 ``ICGx1`` cells) and from its final netlist (``build/grade22/pnr/6_final.v`` of the layout whose DEF equals run S18's: 3 ``ICGx2``, 19 ``ICGx6p67DC`` and 92 ``ICGx8DC``); in both, every gate's test enable traces back through buffers alone to ``scan_en``. The 114 include the 15 SRAM clock gates, as the specification's gate table does. 129 would be 114 with those 15 counted twice, but how it was reached is not on record. The comment in ``constraints/myna_gbf_grade22_func.sdc`` was corrected with it.
