@@ -16,10 +16,8 @@ COMPACT_FLOW_DIR := $(COMPACT_DIR)/flow
 COMPACT_PNR_DIR := $(COMPACT_DIR)/pnr
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 # Synthesis aims at the sign-off derate, without the 5% that the other
-# releases keep for placement and the tree: 54.5 um2 (0.9%) less cell area
-# and a placed utilization under the limit (trial synthesis, run W3)
-COMPACT_AIM_DERATE ?= 1.05
-COMPACT_GOAL ?= balanced
+# releases keep for placement and the tree (tools/synth_compact.tcl)
+COMPACT_SYNTH_SCRIPT := tools/synth_compact.tcl
 
 .PHONY: compact-src compact-flow compact-synth compact-floorplan compact-place compact-cts compact-route \
 	compact-eco compact-layout compact-bench compact-bench-reset-x compact-bench-saturate compact-eq \
@@ -61,7 +59,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(COMPACT_SYNTH_DIR) PNR_D
 	FINAL_DIR=$(COMPACT_PNR_DIR) FLOW_DIR=$(COMPACT_FLOW_DIR) \
 	VIEWS_DIR=$(COMPACT_DIR)/views CHIP_DIR=$(COMPACT_DIR)/chip \
 	WORST_PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)-compact/parasitics \
-	SYNTH_AIM_DERATE=$(COMPACT_AIM_DERATE) SYNTH_GOAL=$(COMPACT_GOAL) \
+	SYNTH_SCRIPT=$(COMPACT_SYNTH_SCRIPT) \
 	CROSSING_DIR=$(COMPACT_DIR) CROSSING_NETLIST=$(COMPACT_SYNTH_NETLIST) RTL_FILES="$(COMPACT_RTL_FILES)"
 
 # SYNTHESIS

@@ -14,9 +14,9 @@ SYNTH_DIR ?= $(BUILD)/synth
 EQ_DIR ?= $(BUILD)/eq
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_SDC ?= constraints/$(TOP)_func.sdc
-# The late derate that synthesis aims at and its goal (tools/synth.tcl)
-SYNTH_AIM_DERATE ?= 1.10
-SYNTH_GOAL ?= balanced
+# The synthesis script: tools/synth.tcl, or a release's own script that
+# wraps it (release 3.0: tools/synth_compact.tcl)
+SYNTH_SCRIPT ?= tools/synth.tcl
 
 # Sources as design.json lists them, without the simulation models of the
 # SRAMs, which synthesis takes from their Liberty views
@@ -64,14 +64,14 @@ FORCE:
 
 # SYNTHESIS
 # The slice count is a parameter, not a file, so its value is checksummed too
-SYNTH_INPUTS = $(RTL_FILES) $(wildcard design.json) $(LIBS) tools/synth.tcl $(SYNTH_SDC)
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard design.json) $(LIBS) tools/synth.tcl $(filter-out tools/synth.tcl,$(SYNTH_SCRIPT)) \
+	$(SYNTH_SDC)
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "SLICES=$(SLICES)"; \
-		echo "SYNTH_AIM_DERATE=$(SYNTH_AIM_DERATE) SYNTH_GOAL=$(SYNTH_GOAL)"; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "SLICES=$(SLICES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
@@ -79,8 +79,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL_LIST=$(SYNTH_DIR)/rtl.f SYNTH_LIBS="$(LIBS)" \
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SLICES=$(SLICES) \
-	SYNTH_AIM_DERATE=$(SYNTH_AIM_DERATE) SYNTH_GOAL=$(SYNTH_GOAL) \
-	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
+	$(GATESYN) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.rpt
 

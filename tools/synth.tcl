@@ -48,13 +48,9 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # SYNTHESIS
 # Synthesis aims 5% beyond the sign-off late derate, as room for what
 # placement and the tree lose. The reports go back to the sign-off derate.
-# A release may aim nearer the sign-off derate, or build for area where the
-# clock is met, to recover area (SYNTH_AIM_DERATE, SYNTH_GOAL).
-set aim_derate [expr {[info exists env(SYNTH_AIM_DERATE)] ? $env(SYNTH_AIM_DERATE) : 1.10}]
-set goal [expr {[info exists env(SYNTH_GOAL)] ? $env(SYNTH_GOAL) : "balanced"}]
-set_timing_derate -late -cell_delay -net_delay $aim_derate
+set_timing_derate -late -cell_delay -net_delay 1.10
 file delete -force $out_dir/stages
-synthesize -effort high -goal $goal -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/$top.synth.v
 
 # REPORTS
