@@ -30,16 +30,13 @@ step unit_compare make unit-compare
 step unit_compare_bad make unit-compare-bad
 
 # RELEASE 1.2: THE LOCKED BENCH ON ITS RTL, THE COEFFICIENT REGISTER CASE ON
-# EACH RELEASE, THE SLICE COMPARISON, AND ITS LAYOUT THROUGH GLOBAL
-# PLACEMENT
+# EACH RELEASE AND THE SLICE COMPARISON. Release 3.0 has the same RTL and
+# bench patch.
 step lowpower_function make lowpower-signoff-function
 step lowpower_reset_four_state make lowpower-bench-reset-x
 step coef_case make coef-case
 step unit_compare_coef make unit-compare-coef
 step unit_compare_coef_bad make unit-compare-coef-bad
-step lowpower_place make lowpower-place
-step lowpower_floorplan_check make lowpower-check-floorplan
-step lowpower_early make lowpower-ci-early
 
 # RELEASE 2.2: THE LOCKED BENCH WITH BOTH CASES ON ITS RTL, THE CASES AND
 # THE SLICE COMPARISON WITH THEIR BAD COPIES, AND ITS LAYOUT THROUGH GLOBAL
@@ -54,9 +51,15 @@ step grade22_floorplan_check make grade22-check-floorplan
 step grade22_early make grade22-ci-early
 step grade22_crossing_list make grade22-crossing-list
 
-# The bench on speed grade 2.0's and release 2.1's RTL and the grade's
-# layout through placement are left to their release runs (make
-# grade-signoff, make grade21-signoff), because later releases only read
-# their patches and flow and change none of their inputs.
+# RELEASE 3.0: ITS LAYOUT THROUGH GLOBAL PLACEMENT IN THE COMPACT OUTLINE
+step compact_place make compact-place
+step compact_floorplan_check make compact-check-floorplan
+step compact_early make compact-ci-early
+
+# The bench on speed grade 2.0's and release 2.1's RTL, the grade's layout
+# through placement and release 1.2's layout through placement are left to
+# their release runs (make grade-signoff, make grade21-signoff, make
+# lowpower-signoff), because later releases only read their patches and
+# change none of their inputs.
 
 finish_steps
