@@ -8,8 +8,12 @@
 # The trial synthesis ran the same script with other settings from the
 # environment: SYNTH_AIM_DERATE (1.05 unless given) and SYNTH_GOAL
 # (balanced unless given; area builds balanced too and keeps the smaller).
-set compact_aim_derate [expr {[info exists env(SYNTH_AIM_DERATE)] ? $env(SYNTH_AIM_DERATE) : 1.05}]
-set compact_goal [expr {[info exists env(SYNTH_GOAL)] ? $env(SYNTH_GOAL) : "balanced"}]
+# An empty setting counts as none: the release's rule passes both empty.
+proc compact_setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set compact_aim_derate [compact_setting SYNTH_AIM_DERATE 1.05]
+set compact_goal [compact_setting SYNTH_GOAL balanced]
 set compact_changes 0
 
 rename set_timing_derate compact_set_timing_derate
