@@ -139,6 +139,20 @@ compact-pin-table: compact-layout
 		--source "release 3.0's final DEF" --target compact-pin-table
 	diff $(COMPACT_PIN_TABLE) $(COMPACT_DIR)/pins.tcl && echo "pin table: $(COMPACT_PIN_TABLE) equals release 3.0's pins"
 
+# The pin table by edge for the integration notes, written from the
+# committed table; the check writes it again and compares.
+COMPACT_PIN_DOC := doc/compact_pins.rst
+COMPACT_PIN_DOC_ARGS = $(COMPACT_PIN_TABLE) --die 142.344 94.770 --title "Release 3.0 pin table"
+
+.PHONY: compact-pin-doc compact-pin-doc-check
+compact-pin-doc:
+	$(PYTHON) scripts/pin_table_doc.py $(COMPACT_PIN_DOC_ARGS) > $(COMPACT_PIN_DOC)
+
+compact-pin-doc-check:
+	@mkdir -p $(COMPACT_DIR)
+	$(PYTHON) scripts/pin_table_doc.py $(COMPACT_PIN_DOC_ARGS) > $(COMPACT_DIR)/compact_pins.rst
+	diff $(COMPACT_PIN_DOC) $(COMPACT_DIR)/compact_pins.rst && echo "pin table by edge: $(COMPACT_PIN_DOC) equals its generator's output"
+
 # Release 3.0's outline and pins are its own: its abstract must give the
 # die of its settings and the pins of its committed pin table.
 compact-abstract-check: compact-views
