@@ -55,6 +55,7 @@ step grade22_crossing_list make grade22-crossing-list
 step compact_place make compact-place
 step compact_floorplan_check make compact-check-floorplan
 step compact_early make compact-ci-early
+step compact_pin_doc make compact-pin-doc-check
 
 # The bench on speed grade 2.0's and release 2.1's RTL, the grade's layout
 # through placement and release 1.2's layout through placement are left to

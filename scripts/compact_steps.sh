@@ -30,6 +30,7 @@ step scan_shift_final make compact-scan-shift
 step spare_report make compact-spare-report
 step layout_pictures make compact-pictures
 step pin_table make compact-pin-table
+step pin_doc make compact-pin-doc-check
 step views make compact-views
 step abstract_check make compact-abstract-check
 step chip_check make compact-chip-check
