@@ -35,7 +35,7 @@ for file in "$LEF" "$PINS" "$DEF"; do
 done
 
 # ABSTRACT AGAINST THE PIN TABLE
-# The first pin's shape moved one track, a pin left out of the table, and
+# The first pin's shape moved 0.216 um, a pin left out of the table, and
 # the abstract checked against a die one row too high
 awk '/^  PIN / && !seen { pin = 1 } pin && /^ *RECT / && !seen { $2 = $2 + 0.216; $4 = $4 + 0.216; seen = 1 } { print }' \
     "$LEF" > "$BAD_DIR/pin_moved.lef"
@@ -50,7 +50,7 @@ expect_fail abstract_wrong_die "is not 142.344 x 95.04" $PYTHON scripts/pin_tabl
 # PIN TABLE
 # A pin written from a DEF whose PINS count is off by one
 awk '/^PINS [0-9]+ ;/ { print "PINS " $2 + 1 " ;"; next } { print }' "$DEF" > "$BAD_DIR/pins_count.def"
-expect_fail pin_table_count "pins found" $PYTHON scripts/pin_table.py "$BAD_DIR/pins_count.def" "$BAD_DIR/pins.tcl"
+expect_fail pin_table_count "PINS says" $PYTHON scripts/pin_table.py "$BAD_DIR/pins_count.def" "$BAD_DIR/pins.tcl"
 
 # AREA BY KIND
 # A DEF with a master that no LEF gives
