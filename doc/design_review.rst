@@ -268,3 +268,43 @@ Rows M1 to M5 are the findings on the plan of release 2.2, the speed grade at lo
      - The floorplan check on the placed design; global route without overflow (runs W2, A3, S18)
 
 The review left the ``scan_en`` tree into the gates' test enables unchecked. In run A1 the flow's own timing of that tree, with the grade's 445 ps budget, stopped the tree stage's repair, so release 2.2's layout constraints time ``scan_en`` from the start of the cycle in the flow's variant. The sign-off holds ``scan_en`` low in the functional mode and times it on ``scan_clk`` in the shift mode, as before.
+
+Release 3.0
+-----------
+
+Rows N1 to N5 are the findings on the plan of release 3.0, release 1.2 in the chip's compact slot, read against the requirements, the plan, the flow's floorplan script and settings, the kit's macro sizes and the records of releases 1.2 and 2.2 (specification, section Release 3.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The requirements fix the outline at RTL freeze as a 1.5:1 rectangle at 54% starting utilization, release 1.1's 15,449 um2. Release 1.2's netlist at 54% needs a core of about 15,420 um2, so no outline of at most 13,500 um2 can meet it, while the plan said that every limit stands.
+     - serious
+     - For release 3.0 only, the chip's slot replaces that target: a 1.5:1 rectangle, long west to east, of at most 13,500 um2, and the start follows from it. Releases 1.0 to 2.2 keep the frozen outline. The specification (section Release 3.0), the README's targets table and this row record it as a changed requirement of the derivative, with the chip's reason.
+     - The goal ``die_area_um2`` at most 13,500 in release 3.0's sign-off beside the locked 15,450; the floorplan check's aspect (1.502) and its start for release 3.0 (66.3%); the README's targets table (runs S21, S22)
+   * - N2
+     - The die was given as 142.3 x 94.9 um, which is 13,504 um2, over the goal; on the row grid 336 rows give 95.04 um and 13,524 um2.
+     - minor
+     - The outline is given in sites and rows: 2,556 sites by 335 rows, core 138.024 x 90.450 um (12,484 um2), die 142.344 x 94.770 um (13,490 um2), aspect 1.502.
+     - The goal ``die_area_um2`` (13,490.3 um2); the floorplan check's aspect; the abstract check against the die (runs S21, S22)
+   * - N3
+     - The floorplan check fails a placed utilization over 70%. Release 1.2's growth from start to placement gives about 69.5% in the new core, 63 um2 under the limit, and its final cell area fills about 72% of it.
+     - minor
+     - Release 3.0 has its own placed limit, 69.6%, derived from release 1.2's growth from placement to the routed layout (specification, section Release 3.0); the trial synthesis gave the margin before the first attempt. Release 1.2's own netlist places at 69.81% and fails it; release 3.0's, which aims at the sign-off derate, places at 69.07%.
+     - The floorplan check in CI and in the release steps; the trial synthesis W3; the bad input of run K8
+   * - N4
+     - The plan claimed 150 ps or more on the divided-clock logic at placement in every release; runs G1, G2 and W1 show -13.2, +27.5 and +114.4 ps on clk_div2, and placement repair runs with no setup margin, so it upsizes nothing with slack.
+     - minor
+     - The plan quotes the sign-off figure and treats any area that synthesis recovers as a measured result of a trial synthesis. Run W3 measured it: aiming at the sign-off derate gives back 54.5 um2, 49.8 of it in the slices and 4.5 in the divided-clock logic.
+     - The trial synthesis W3, with every trial netlist proved equal to release 1.2's RTL; the equivalence checker's proof of release 3.0's synthesized and final netlists against release 1.2's RTL (runs S21, S22)
+   * - N5
+     - Macro keep-outs were counted as about 3,670 um2; from the flow's keep-outs they cover about 3,860 um2 in the present core and 3,790 um2 in the smaller one. The averager SRAMs snap down to y = 47.52 um, leaving 5.5 um to the shape SRAM (3.4 um between keep-outs), not about 2 um.
+     - minor
+     - Figures corrected. The averager pair stands west of the shape SRAM's x range (``floorplan_averagers_beside_shape``), so the two kinds of SRAM take x ranges that do not overlap, and the floorplan check fails two kinds of macro that share an x range with more than two halos and less than a real channel between them.
+     - The floorplan check, seen to fail on the stacked arrangement (5.52 um, run K8); global-route overflow and the congestion map (runs V1, S21)
