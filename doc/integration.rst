@@ -6,7 +6,7 @@ Myna-GBF is placed four times in the radio unit's ASIC, once per receive antenna
 Releases
 --------
 
-Every release has release 1.0's outline, pins and pin order, so each goes into the same slot. The releases differ in their clocks and power. Power is at the typical corner on the locked workload (9.155 core cycles a sample), from the release runs named.
+Releases 1.0 to 2.2 have release 1.0's outline, pins and pin order, so each goes into the same slot. Release 3.0 goes into the compact slot of the radio unit's next ASIC, with an outline and pin positions of its own and release 1.1's pin edges and pin order (section Release 3.0 outline and pins). The releases differ in their clocks and power. Power is at the typical corner on the locked workload (9.155 core cycles a sample), from the release runs named.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,20 @@ Every release has release 1.0's outline, pins and pin order, so each goes into t
      - 307.2 MHz
      - 100 MHz
      - 47.0 mW, an upper bound (run S18)
+   * - 3.0
+     - 1.125 GHz
+     - 562.5 MHz
+     - 281.25 MHz
+     - 100 MHz
+     - 43.7 mW (runs S21 and S22)
+
+Release 3.0 outline and pins
+----------------------------
+
+- Die 142.344 x 94.770 um (13,490 um2), 1.5:1, long west to east; core 138.024 x 90.450 um, 2.16 um inside the die on each side. It is the chip's slot of at most 13,500 um2, not release 1.1's 152.17 x 101.52 um, so release 3.0 does not drop into release 1.1's slot, and release 1.1 does not fit release 3.0's.
+- 232 signal pins, each on the edge that release 1.1 gives it and in release 1.1's order along that edge: 66 west (sample input and output on M4), 36 north (slot timing and leakage report on M5), 106 east (AXI4-Lite on M4) and 24 south (clocks, resets, ``div_sync`` and scan on M5). The chip's bus routes keep their edges and order; their positions along each edge are new. The `release 3.0 pin table <compact_pins.rst>`__ gives every pin's layer and position by edge, written from the committed ``compact/pins.tcl``, which ``make compact-pin-table`` compares with the layout.
+- Supply: 13 M9 straps of each rail across the width (release 1.1: 14), at release 1.1's 10.8 um pitch.
+- The abstract (``make compact-views``, ``build/compact/views/myna_gbf.lef``) has this die and these pins (``make compact-abstract-check``). The chip-side constraints are release 1.1's ``myna_gbf_chip.sdc``, unchanged: release 3.0 has release 1.2's clocks, dividers, port budgets and constraints, and ``make compact-chip-check`` timed the small top with release 3.0's models at SS and FF, as run T1 did for release 1.1.
 
 Clocks
 ------
@@ -105,8 +119,8 @@ Registers
 Power
 -----
 
-- Section Releases gives each release's power. Four instances of release 1.1 draw about 306 mW, and four of release 1.2 about 174 mW. Of each figure, 22.0 mW are the specification's SRAM estimates, which the sign-off adds to the kit's SRAM Liberty. The figures of speed grade 2.0 and release 2.1 are upper bounds at their operating point of ten core cycles a sample, since the workload runs at 9.155. Release 1.2's SRAM clock pins run only when their SRAM is read or written, so its power follows the traffic. A slice refills its coefficient register after every bank swap, setting change, write into the bank it holds, abort and core reset, so traffic that changes coefficients more often than the workload draws more than this figure, which was not measured.
-- The block's supply pins are its fourteen M9 straps per rail. Fed over those straps, its own static drop is 2.39% at the specification's SRAM powers (run S2), and 0.88% for release 1.2 (run S15). The chip's grid adds its own drop on top, and must feed every M9 strap.
+- Section Releases gives each release's power. Four instances of release 1.1 draw about 306 mW, and four of release 1.2 or release 3.0 about 174 mW. Of each figure, 22.0 mW are the specification's SRAM estimates, which the sign-off adds to the kit's SRAM Liberty. The figures of speed grade 2.0 and release 2.1 are upper bounds at their operating point of ten core cycles a sample, since the workload runs at 9.155. Release 1.2's SRAM clock pins run only when their SRAM is read or written, so its power follows the traffic. A slice refills its coefficient register after every bank swap, setting change, write into the bank it holds, abort and core reset, so traffic that changes coefficients more often than the workload draws more than this figure, which was not measured.
+- The block's supply pins are its M9 straps, fourteen per rail (release 3.0: thirteen). Fed over those straps, its own static drop is 2.39% at the specification's SRAM powers (run S2), and 0.88% for release 1.2 (run S15). Release 3.0 has 13 M9 straps per rail, and its own drop is 0.90% (run S21). The chip's grid adds its own drop on top, and must feed every M9 strap.
 
 Views
 -----

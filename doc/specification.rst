@@ -832,3 +832,65 @@ On the locked workload at TT, run S18 gives 47.0 mW against release 2.1's 84.0 m
      - 47.0 mW
 
 The history SRAMs' read clocks still run in 82% of core cycles (1.642 toggles a cycle), the largest clocked SRAM power left. The static drop falls from 2.52% to 0.87%. Both are upper bounds for the grade's operating point, since the locked workload runs at 9.155 cycles a sample (design review G6).
+
+Release 3.0
+-----------
+
+Release 3.0 is release 1.2's function, power and clock (1.125 GHz) in the compact slot of the radio unit's next ASIC, which gives each of its four receive chains at most 13,500 um2 for this block, against release 1.1's 15,449 um2. It is a derivative for a new slot, not a drop-in for release 1.1: its outline, pin positions and abstract are new, and every pin keeps release 1.1's edge and its order along that edge, so that the chip's bus routes keep theirs. Function, register map, interface, latency (25 core cycles), throughput (9.155 core cycles a sample), power goal (at most 50.0 mW) and every other limit of release 1.2 stand. The RTL, the bench patch with ``coef_reg``, the cases and the constraints are release 1.2's, unchanged. The layout scripts are release 1.1's with ``compact/flow.patch``, which carries release 1.2's SRAM gate placement, kept port buffers and spare cells.
+
+Changed outline requirement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements fix the block's outline at RTL freeze as a 1.5:1 rectangle at 54% starting utilization, which is release 1.1's 15,449 um2, and releases 1.0 to 2.2 keep it. Release 1.2's netlist at 54% needs a core of about 15,420 um2, so no outline of 13,500 um2 can start at 54%. For release 3.0 only, the chip replaces that one target with its slot: a 1.5:1 rectangle, long west to east, of at most 13,500 um2, and the starting utilization follows from it. This is a changed requirement of the derivative, made for the chip's area, and not a relaxed limit: the sign-off holds release 3.0 to the goal ``die_area_um2`` at most 13,500 beside the locked 15,450 (design review N1).
+
+Outline
+~~~~~~~
+
+On the row and site grid the slot gives 2,556 sites by 335 rows: a core of 138.024 x 90.450 um (12,484.2 um2) and, with the 2.16 um margin, a die of 142.344 x 94.770 um, 13,490.3 um2, aspect 1.502 (design review N2). 336 rows would give 95.04 um and 13,524 um2, over the goal.
+
+Synthesis and start
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's netlist starts at 66.70% in this core and places at 69.81%. Synthesis aimed at the sign-off's 5% late derate, in place of the 10% that the other releases aim at, gives 32,172 cells and 5,145.0 um2, 54.5 um2 (0.93%) less than release 1.2's, all of it logic and 49.8 um2 of it in the slices; the divided-clock logic gives back 4.5 um2, since it was built near its smallest already (design review N4). This netlist starts at 66.27% and places at 69.07%, and its placement repair upsizes fewer flops, so at placement it is 92.7 um2 smaller than release 1.2's. Every trial netlist is proved equal to release 1.2's RTL (run W3). Release 3.0 synthesizes with ``tools/synth_compact.tcl``, and the floorplan check holds its start to 66.3% within half a point.
+
+Placed limit
+~~~~~~~~~~~~
+
+The floorplan check fails a placed utilization (cells, taps and macros over the core) above 70%, the room that it keeps for the clock tree and hold buffers. For release 1.2 that rule allows a routed layout of up to 72.5% of the core: release 1.2 grew 362.0 um2 from placement to its routed layout, 2.52 points of its 14,371 um2 core (run D1). Release 3.0 keeps that ceiling. The same growth is 2.90 points of its 12,484 um2 core, so its placed limit is 72.5% - 2.9% = 69.6% (design review N3). Release 1.2's own netlist fails it at 69.81% (run K8); release 3.0's netlist passes at 69.07%, 0.53 points under it, and grew 333.6 um2 from placement to the routed layout, to 71.74% (run V1).
+
+Floorplan
+~~~~~~~~~
+
+Release 1.0's data flow stands, with columns and macros sized from release 3.0's own areas as for release 2.2:
+
+- West, middle: the sample ports and their registers, the two history SRAMs stacked on the west edge (MY), and the sequencer and output stage beside them.
+- Middle band: the eight coefficient SRAMs in one row in slice order, each at the west side of its slice column (MY). The columns are about 9.03 um wide (release 1.2: 9.234 um).
+- North-east: the averager and its two SRAMs under the leakage report pins, facing each other across the averager's channel.
+- South-east: the shape SRAM (R0), its pins west to the regenerator, with the registers and the regenerator beside it at the AXI pins.
+- South, middle: clock, reset, ``div_sync`` and scan pins, the clock muxes and dividers.
+
+The core is 90.45 um high, and the averager SRAMs and the shape SRAM are each 42.0 um high. Stacked in one x range, as in the frozen outline, they would leave 5.52 um between them and 3.36 um between their keep-outs, which the flow fills with a soft blockage. The averager pair therefore stands west of the shape SRAM's x range (``floorplan_averagers_beside_shape``): the upper averager SRAM ends 4.32 um west of the shape SRAM, its halo and the shape SRAM's halo and pin channel, so the two kinds take x ranges that do not overlap, and the AXI strip above the shape SRAM is 21.07 um wide (design review N5). The floorplan check fails two macros of different kinds that share an x range with more than two halos and less than an 8.0 um channel between them. The east zone is 49.8 um wide, and the arrangement needs 47.5 um of it.
+
+Pins
+~~~~
+
+Each of the 232 signal pins is on release 1.1's edge, in release 1.1's order along it: 66 west (samples), 36 north (slot timing and leakage report), 106 east (AXI4-Lite) and 24 south (clocks, resets, ``div_sync`` and scan). The pin rows of release 1.0's floorplan place them over the shorter edges: west at 0.214 and 0.229 um steps, east at 0.416 um, north in the averager's channel and beside the history SRAMs, south over 40 um about the middle. North and south pins are on M5 and stand clear of every M5 strap in x, those over the SRAMs included, since those straps move with the macros (run A2); the floorplan check holds release 3.0 to that. ``make compact-pin-table`` writes the pin table from the final layout and compares it with the committed ``compact/pins.tcl``, and the abstract check holds the abstract to that table and to the die. The integration notes give the table by edge.
+
+Power grid
+~~~~~~~~~~
+
+The strap pitches are release 1.0's, so each rail has 13 M9 straps across the width, against 14. The SRAMs keep their own M5 straps.
+
+Layout, clocks and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One attempt met every target (run V1), and run S21 signed it off. Global route after the tree cleared after two extra iterations; the route stage's global route left one track over the adjusted capacity of one gcell edge that still had free tracks, detailed routing ended with no violation, and the ECO stage had nothing to mend. The tightest area is beside slice 5's coefficient SRAM, at 97% of what detailed routing can fill.
+
+In run S21 the tree's insertion is 278.6 ps on clk_core and 306.6 ps on the divided clocks at SS (release 1.2: 310.8 and 329.9 ps), with the 15 SRAM clock pins among the sinks: the 12 core SRAM pins land at 270.9 to 278.6 ps, at the late end of the core tree (267.1 to 278.6 ps). Skew within each domain is at most 17.5 ps (clk_div2, SS), and across domains at most 42.4 ps (clk_div4 against clk_core, FF, func), within 80 ps.
+
+Setup at SS is +38.9 ps at worst, on slice 6's multiplier (``coef_word`` to ``partial_high``, 20 cells). Hold at FF is +9.2 ps at worst, on the crossing from ``st_coef_valid`` (clk_core) to its clk_div2 copy in the registers, limited by the skew between the trees, against +10.9 ps in release 1.2. The sample inputs keep +43.2 ps setup and +23.0 ps hold. The worst path of each clock pair and interface is in run S21's worst-path table.
+
+Power
+~~~~~
+
+On the locked workload at TT, run S21 gives 43.66 mW against release 1.2's 43.39 mW, within the goal of 50.0. The SRAMs draw the same (1.13, 5.55, 0.36 and 0.21 mW, and the specification's 22.0 mW of estimates); flops draw 6.03 mW against 5.90, clock buffers and muxes 3.58 mW against 3.28 (498 cells against 469, for a tree of 6,084 core sinks in a smaller core), clock gates 0.27 mW, and other logic 4.54 mW against 4.72. The shorter wires (224,728 um against 228,780) gave back less than the plan's estimate. The static drop is 0.90% (release 1.2: 0.88%), against 3%.

@@ -459,6 +459,56 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 5,725 / 6,447 / 6,447 / 6,524
      - all SIGNOFF PASS with record; DEFs equal to S8's, S10's, S13's and S16's; CI 33 of 33
+   * - D1
+     - 255f9d3
+     - area by kind and global-route congestion of releases 1.2 and 2.2, read from their layouts
+     - 
+     - 
+     - 
+     - first routes 6,907 and 5,475 tracks, cleared
+     - 
+     - 6,586 / 7,287 with taps
+     - growth from placement to the routed layout 362.0 and 353.7 um2
+   * - W3
+     - 9dc1f96
+     - trial synthesis of release 3.0 at four settings, floorplan in the compact core, placement of two
+     - +30.0 / +115.3 / +119.6 (1.2's netlist), +37.0 / +104.0 / +105.7 (3.0's), placed
+     - 0
+     - not run
+     - 3 tracks left at placement (3.0's), none after the tree
+     - not routed
+     - 5,867 and 5,813 at the scan flops' area
+     - 32,588 and 32,172 cells, 66.70% and 66.27% starting utilization; every netlist proved equal to release 1.2's RTL
+   * - V1
+     - 222b46c
+     - release 3.0's layout attempt, judged at placement, after the tree and at global route, then routed
+     - +31.5 / +48.0 / +33.0 (flow, routed)
+     - 0
+     - +9.0 (FF, flow)
+     - 1 track over the adjusted capacity, on an edge with free tracks
+     - 0
+     - 6,441
+     - placed 69.07%, routed 71.74% of the 12,484 um2 core
+   * - K8
+     - e598840
+     - release 3.0's checks on bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check failed on its bad input
+   * - S21
+     - 9dc1f96
+     - ``make compact-signoff`` with ``--record``
+     - sign-off +38.94
+     - 0
+     - +9.22 (FF)
+     - as V1
+     - 0
+     - 6,441
+     - SIGNOFF PASS, 30 checks, 27 of 28 steps (bad inputs, mended in e598840), 43.66 mW, die 13,490 um2
 
 Records:
 
@@ -506,3 +556,8 @@ Records:
 - S18, the sign-off of release 2.2, with the power split, the clock reports and the spare report: ``s18_grade22_signoff.rst``
 - S19, the release run of release 2.2: ``s19_release_2_2.rst``
 - S20, releases 1.1, 2.0, 2.1 and 1.2 signed off again beside release 2.2, and CI: ``s20_releases_beside_2_2.rst``
+- D1, where releases 1.2 and 2.2 spend their area and where their global routes are tight: ``d1_area_and_congestion.rst``
+- W3, the trial synthesis of release 3.0 and its starting utilization: ``w3_trial_synthesis.rst``
+- V1, the layout attempt of release 3.0: ``v1_compact_layouts.rst``
+- K8, release 3.0's checks seen to fail: ``k8_checks_seen_to_fail.rst``
+- S21, the sign-off of release 3.0, with the area by kind, the power split, the clock reports, the spare report and the worst-path table: ``s21_compact_signoff.rst``

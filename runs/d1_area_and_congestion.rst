@@ -1,5 +1,5 @@
 D1: where releases 1.2 and 2.2 spend their area, and where their global routes are tight
-=====================================================================================
+========================================================================================
 
 Read at commit 255f9d3 from the databases of the layouts whose final DEFs equal run S15's (release 1.2, sha256 1a288fb3...) and run S18's (release 2.2, sha256 256acb72...), before release 3.0's layout. Area by kind is ``scripts/area_by_kind.py`` on each stage's DEF (``make lowpower-area`` for release 1.2); the kinds come from the cell masters and the names that the flow gives the cells it adds (``hold*``, ``clkbuf*``, ``rebuffer*``, ``input*``/``output*``, ``spare_*``, ``TAP_*``/``PHY_*``). Points are of the core, 14,371.2 um2 in both. The global routes are ``scripts/congestion_probe.tcl`` (the route stage's layers and adjustments, congestion allowed) on each layout's clock-tree database, and the maps are OpenROAD's routing heat map of the same stage's DEF (``scripts/congestion_map.tcl`` and ``scripts/congestion_map.py``).
 
