@@ -888,7 +888,7 @@ One attempt met every target (run V1), and run S21 signed it off. Global route a
 
 In run S21 the tree's insertion is 278.6 ps on clk_core and 306.6 ps on the divided clocks at SS (release 1.2: 310.8 and 329.9 ps), with the 15 SRAM clock pins among the sinks: the 12 core SRAM pins land at 270.9 to 278.6 ps, at the late end of the core tree (267.1 to 278.6 ps). Skew within each domain is at most 17.5 ps (clk_div2, SS), and across domains at most 42.4 ps (clk_div4 against clk_core, FF, func), within 80 ps.
 
-Setup at SS is +38.9 ps at worst, on slice 6's multiplier (``coef_word`` to ``partial_high``, 20 cells). Hold at FF is +9.2 ps at worst, on the crossing from ``st_coef_valid`` (clk_core) to its clk_div2 copy in the registers, limited by the skew between the trees, against +10.9 ps in release 1.2. The sample inputs keep +43.2 ps setup and +23.0 ps hold. The worst path of each clock pair and interface is in run S21's worst-path table.
+Setup at SS is +38.9 ps at worst, on slice 6's multiplier (``coef_word`` to ``partial_high``, 20 cells). Hold at FF is +9.2 ps at worst, on the crossing from ``st_coef_valid`` (clk_core) to its clk_div2 copy in the registers, limited by the skew between the trees, against +10.9 ps in release 1.2. The sample inputs keep +43.2 ps setup and +23.0 ps hold. The worst path of each clock pair and interface is in run S21's worst-path table. By register family on the sign-off's SS parasitics (``make compact-families``, in the layout tool's timer, which reads a few ps below the sign-off's): multiplier partial products +36.6 and +38.8 ps, product +38.8 ps, accumulators +51.4 and +52.4 ps, cascade +81.4 and +81.7 ps, ``sample_data`` +49.0 ps, and every clock gate's enable +168.0 ps or more.
 
 Power
 ~~~~~
