@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Every release of Myna-GBF is built from one checkout. The RTL, bench and flow of release 1.0 stay as they were at its release, so that make rebuilds its database, and each later release is a patch on them that make applies to a copy. Every signed-off release keeps release 1.0's outline, pins and pin order, so the chip can take any of them into the same slot.
+Every release of Myna-GBF is built from one checkout. The RTL, bench and flow of release 1.0 stay as they were at its release, so that make rebuilds its database, and each later release is a patch on them that make applies to a copy. Every signed-off release up to 2.2 keeps release 1.0's outline, pins and pin order, so the chip can take any of them into the same slot. Release 3.0 is a derivative for the chip's compact slot, with a new outline and new pin positions on release 1.1's edges and in its order.
 
 The RTL was frozen with the outline: the die is 152.17 um wide and 101.52 um high (core 147.85 x 97.20 um, 2,738 sites by 360 rows). It changed once before release 1.0, with a failing test as its reason (run S4, commit 41fea71), and once as the ECO of release 1.1, again with failing tests as its reason.
 
@@ -432,3 +432,117 @@ Open, or resting on estimates
 - In the functional mode the flow times ``scan_en`` from the start of the cycle, not with the grade's 445 ps (run A1). The sign-off does not time it there.
 - The coefficient register's clear rules for a core reset and an abort, and a fill starting only at an output's first read, change only power, so neither the bench nor the slice comparison can see them (Unit comparisons, section Release 2.2 slice). The new mutant survivor's reason is reasoning, not a proof.
 - Release 2.1's and release 1.2's items that concern the same files stand.
+
+Release 3.0
+-----------
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The radio unit's next ASIC gives each of its four receive chains at most 13,500 um2 for this block, against release 1.1's 15,449 um2, so that the four instances hand back about 7,800 um2. Release 3.0 is release 1.2's function, power and clock (1.125 GHz) in a 1.5:1 outline of 13,490 um2, long west to east, with every pin on release 1.1's edge and in release 1.1's order along it. The RTL, the bench patch, the cases and the constraints are release 1.2's, unchanged; latency (25 cycles), throughput (9.155 cycles a sample), the register map and the interface are release 1.2's.
+
+For release 3.0 only, the chip's slot replaces the requirements' outline target of 54% starting utilization, which no outline of 13,500 um2 can meet with this netlist: release 3.0 starts at 66.3%. It is a changed requirement of the derivative, recorded in the specification (section Release 3.0) and the design review (row N1). Releases 1.0 to 2.2 keep the frozen outline and rebuild unchanged from the same checkout.
+
+The layout change is a patch on release 1.1's flow (``compact/flow.patch``) with release 1.2's SRAM gate placement, kept port buffers and spares, a core of 2,556 sites by 335 rows, columns and macros sized from release 3.0's own areas, and the averager SRAMs west of the shape SRAM. Synthesis aims at the sign-off's derate through a script of its own (``tools/synth_compact.tcl``), which gives back 54.5 um2.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Release 1.2's and release 2.2's layouts were read first (run D1). Both grow about 360 um2 from placement to the routed layout, mostly hold buffers, tree buffers and repair buffers, and both first global routes overflow and clear with the router's extra iterations; the tight spots are the coefficient SRAMs' pin edges along the middle band and the shape SRAM's west edge.
+
+The trial synthesis (run W3) built four netlists, each proved equal to release 1.2's RTL. Release 1.2's own netlist places at 69.81% in the new core, over release 3.0's placed limit of 69.6%, which the specification derives from release 1.2's growth. Aimed at the sign-off derate, synthesis gives 54.5 um2 less logic, 49.8 of it in the slices and 4.5 in the divided-clock logic, and places at 69.07%.
+
+One layout attempt (run V1) was judged at placement, after the tree and at global route, with the congestion probe and map (``make compact-congestion``), the placement picture and the worst register families. Placement met timing with +37.0 ps on clk_core; global route after the tree cleared after two extra iterations, the tightest area at 94%. It was routed with no violation, the ECO stage had nothing to mend, and run S21 signed it off with ``--record``.
+
+Before and after, from run S15's layout (release 1.2) and run S21's (release 3.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 1.2 (S15)
+     - Release 3.0 (S21)
+   * - Die
+     - 152.17 x 101.52 um, 15,448.5 um2
+     - 142.34 x 94.77 um, 13,489.9 um2
+   * - Core
+     - 147.85 x 97.20 um, 14,371.2 um2
+     - 138.02 x 90.45 um, 12,484.3 um2
+   * - Starting utilization (floorplan check)
+     - 57.94%
+     - 66.27%
+   * - Placed utilization (cells, taps and SRAMs)
+     - 60.42%
+     - 69.07% (limit 69.6%)
+   * - Routed: cells, taps and SRAMs over the core
+     - 9,045.5 um2, 62.94%
+     - 8,956.7 um2, 71.74%
+   * - Final cell area: logic / flops / scan muxes
+     - 2,766.1 / 2,870.6 / 223.7 um2
+     - 2,716.0 / 2,882.1 / 223.7 um2
+   * - Final cell area: clock tree buffers and gates / hold buffers / repair buffers / port buffers
+     - 177.8 / 213.4 / 192.5 / 18.2 um2
+     - 190.2 / 177.2 / 169.5 / 19.3 um2
+   * - Final cell area: spares / taps
+     - 61.6 / 61.7 um2
+     - 62.9 / 55.7 um2
+   * - Routed wire length
+     - 228,780 um
+     - 224,728 um
+   * - Worst setup at SS
+     - +21.7 ps (slice multiplier)
+     - +38.9 ps (slice multiplier)
+   * - Worst hold at FF
+     - +10.9 ps (write channel to slice 7)
+     - +9.2 ps (core to clk_div2 crossing)
+   * - Insertion, core and divided (SS)
+     - 310.8 ps, 329.9 ps
+     - 278.6 ps, 306.6 ps
+   * - Skew within a domain, across domains
+     - 22.2 ps, 51.8 ps
+     - 17.5 ps, 42.4 ps
+   * - Power: coefficient / history / averager and shape SRAMs (Liberty)
+     - 1.13 / 5.54 / 0.56 mW
+     - 1.13 / 5.55 / 0.56 mW
+   * - Power: the specification's SRAM estimates
+     - 22.00 mW
+     - 22.00 mW
+   * - Power: flops / clock buffers and muxes / clock gates / other logic
+     - 5.90 / 3.28 / 0.27 / 4.72 mW
+     - 6.03 / 3.58 / 0.27 / 4.54 mW
+   * - Power, total
+     - 43.39 mW
+     - 43.66 mW
+   * - Static drop
+     - 0.88%
+     - 0.90%
+
+Area by kind is ``scripts/area_by_kind.py`` on the final DEFs (runs D1 and V1), and power by group is ``make power-split-1.2`` and ``make power-split-3.0``.
+
+Other targets: ``make compact-src``, ``compact-synth``, ``compact-eq-synth``, ``compact-place``, ``compact-layout``, ``compact-eq``, ``compact-views``, ``compact-abstract-check``, ``compact-pin-table``, ``compact-pin-doc``, ``compact-clock-report``, ``compact-spare-report``, ``compact-pictures``, ``compact-worst-paths``, ``compact-families``, ``compact-congestion``, ``compact-area``, ``lowpower-area``, ``compact-checks-bad`` and ``power-split-3.0``.
+
+What the chip takes
+~~~~~~~~~~~~~~~~~~~
+
+Every view is new: netlist, SPEF, GDS, LEF abstract and timing models (``make compact-views``, into ``build/compact/views``). The abstract is 142.344 x 94.770 um with 232 signal pins, each on release 1.1's edge and in its order, as the sign-off's frozen pin-order check against release 1.1's final DEF shows; ``make compact-abstract-check`` holds it to release 3.0's own pin table, ``compact/pins.tcl``. The integration notes give the outline and the pin table by edge (`release 3.0 pin table <compact_pins.rst>`__). The constraints are release 1.2's functional and shift constraints and release 1.1's chip-side constraints, and the integration notes apply as for release 1.2. Power is 43.7 mW at TT on the locked workload, and the static drop is 0.90% over 13 M9 straps of each rail.
+
+.. image:: compact_layout_floorplan.png
+   :alt: Floorplan of release 3.0
+
+Release 3.0's layout from run S21 (`routed layout <compact_layout.png>`__): the compact outline with release 1.0's data flow, the averager SRAMs west of the shape SRAM, and the pins on release 1.1's edges.
+
+Signed off
+~~~~~~~~~~
+
+Release 3.0 is signed off at full size in both modes by the ``signoff`` command with the specification's limits and the configuration ``signoff/myna_gbf_compact.toml`` (record rows ``myna_gbf-compact``): the locked bench with ``coef_reg`` on release 1.2's RTL and on release 3.0's synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, DRC and LVS, both goals (``die_area_um2`` at most 13,500 and ``power_mw`` at most 50.0) beside the locked limits, and the frozen pin order against release 1.1's final DEF. The project's own checks ran in the same steps (``make compact-signoff``): the base check of release 1.0, the equivalence checker's proof of the synthesized and final netlists against release 1.2's RTL, the crossing table, the coefficient register case and the slice comparison, floorplan and scan rules, clock skew and insertion at SS and FF in both modes with the SRAM pins among the sinks, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the pictures, the pin table from the layout and by edge, the views and their check, the abstract against the pin table, the chip-side constraints, area by kind, the power split, the bad inputs and the worst-path table.
+
+Run S21 (``make compact-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and 27 of its 28 steps passed; the bad-input step matched the pin table writer's failure by the wrong words, which commit e598840 mended (`record of run S21 <../runs/s21_compact_signoff.rst>`__). Release 3.0 is commit 511b967. Run S22, ``make compact-signoff`` from a clean checkout of 511b967 with an empty build folder, rebuilt releases 1.0 and 1.1, each with its release run's final DEF, and release 3.0, whose final DEF equals S21's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against release 3.0's rows included. All 29 steps passed (`record of run S22 <../runs/s22_release_3_0.rst>`__). In three more clean checkouts of 511b967, ``make signoff``, ``make grade-signoff``, ``make grade21-signoff``, ``make lowpower-signoff`` and ``make grade22-signoff`` signed off releases 1.1, 2.0, 2.1, 1.2 and 2.2 again, each with its release run's final DEF, and CI passed 34 of 34 steps in 941 s (run S23).
+
+Open, or resting on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is a changed requirement of this derivative (design review N1): it starts at 66.3%, not 54%.
+- Worst hold is +9.2 ps at FF, 1.7 ps less than release 1.2's, on a clock-domain crossing limited by the skew between the core and clk_div2 trees.
+- The route stage's global route left one track over the adjusted capacity of one gcell edge that still had free tracks (run V1).
+- Release 1.2's items stand: half of the power is the specification's SRAM estimates, the SRAM views are typical only, the activity comes from a zero-delay run, the history SRAMs' read clocks run in 82% of cycles, and the coefficient register's clear rules that change only power cannot be seen at the ports.
+

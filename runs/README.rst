@@ -509,6 +509,26 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 6,441
      - SIGNOFF PASS, 30 checks, 27 of 28 steps (bad inputs, mended in e598840), 43.66 mW, die 13,490 um2
+   * - S22
+     - 511b967
+     - ``make compact-signoff`` from a clean clone, empty build folder
+     - sign-off +38.94
+     - 0
+     - +9.22 (FF)
+     - as V1
+     - 0
+     - 6,441
+     - SIGNOFF PASS with record, 31 checks, 29 of 29 steps, 43.66 mW, die 13,490 um2; DEF equal to S21's
+   * - S23
+     - 511b967
+     - ``make signoff``, ``grade-signoff``, ``grade21-signoff``, ``lowpower-signoff`` and ``grade22-signoff`` in three more clean clones, and CI
+     - sign-off +29.7 / +7.4 / +7.4 / +21.7 / +6.16
+     - 0
+     - +12.3 / +9.85 / +9.85 / +10.9 / +10.15 (FF)
+     - 0
+     - 0
+     - 5,725 / 6,447 / 6,447 / 6,524 / 7,226
+     - all SIGNOFF PASS with record; DEFs equal to S8's, S10's, S13's, S16's and S18's; CI 34 of 34 in 941 s
 
 Records:
 
@@ -561,3 +581,5 @@ Records:
 - V1, the layout attempt of release 3.0: ``v1_compact_layouts.rst``
 - K8, release 3.0's checks seen to fail: ``k8_checks_seen_to_fail.rst``
 - S21, the sign-off of release 3.0, with the area by kind, the power split, the clock reports, the spare report and the worst-path table: ``s21_compact_signoff.rst``
+- S22, the release run of release 3.0: ``s22_release_3_0.rst``
+- S23, releases 1.1, 2.0, 2.1, 1.2 and 2.2 signed off again beside release 3.0, and CI: ``s23_releases_beside_3_0.rst``

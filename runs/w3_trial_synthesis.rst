@@ -8,7 +8,7 @@ Release 3.0's RTL is release 1.2's (``lowpower/rtl.patch`` on release 1.1's), un
    SYNTH_AIM_DERATE=1.10 SYNTH_GOAL=balanced make SYNTH_SCRIPT=tools/synth_compact.tcl \
        SYNTH_DIR=build/trials/w3/base/synth RTL_FILES="..." build/trials/w3/base/synth/myna_gbf.synth.v
 
-and then the floorplan of release 3.0 (``compact/flow.patch``) on each, which swaps the flops to the kit's scan flops and gives the starting utilization in the compact core of 2,556 sites by 335 rows (12,484.2 um2). ``make eq-placed PLACED_NETLIST=...`` with each build's own stages proved every one of the four netlists equal to release 1.2's RTL (eqcheck: EQUIVALENT, exit 0, about 10 s each).
+and then the floorplan of release 3.0 (``compact/flow.patch``) on each, which swaps the flops to the kit's scan flops and gives the starting utilization in the compact core of 2,556 sites by 335 rows (12,484.2 um2). ``make eq-placed PLACED_NETLIST=...`` with each build's own stages proved every one of the four netlists equal to release 1.2's RTL (the equivalence checker: EQUIVALENT, exit 0, about 10 s each).
 
 .. list-table::
    :header-rows: 1
