@@ -82,7 +82,6 @@ top_supply_layer = "M9"
 macro_mw.fakeram7_64x21 = 1.5
 macro_mw.fakeregfile_128x64 = 4.0
 macro_mw.fakeram7_256x32 = 0.5
-macro_mw.fakeram_256x64 = 1.0
 # The 72-tap shape memory: the 256x64's estimate scaled by its data width
 macro_mw.fakeram_256x128 = 2.0
 
@@ -97,3 +96,9 @@ max = 32
 [[goal]]
 figure = "bench_regen_cycles"
 max = 1024
+
+# The outline fixed at the RTL freeze: 3,055 sites by 402 rows, a die of
+# 169.290 x 112.860 um (19,106.1 um2) at 54% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 19107

@@ -15,12 +15,8 @@ def = "build/taps72/pnr/6_final.def"
 gds = "build/taps72/pnr/6_final.gds"
 
 # OUTLINE
-# Fixed at release 4.0's RTL freeze (specification, section Release 4.0):
-# 3,055 sites by 402 rows, a die of 169.290 x 112.860 um at 54% starting
-# utilization, 1.5:1 and long west to east.
-[[goal]]
-figure = "die_area_um2"
-max = 19107
+# The locked limits hold the outline fixed at release 4.0's RTL freeze
+# (specification, section Release 4.0) as the goal die_area_um2.
 
 # POWER
 # Release 1.2's goal: release 1.1 draws 76.6 mW on the locked workload at
