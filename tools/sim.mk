@@ -84,6 +84,22 @@ bench-reset-x: $(BENCH_SOURCES) $(BENCH_RTL)
 	$(call check_run,$$log,x_after_reset); \
 	exit $$failed
 
+# WAVE FILE OF ONE RUN, FOUR-STATE
+# WAVE_RUN gives the run's plusargs, and the file is $(BENCH_DIR)/wave/$(WAVE_NAME).vcd.
+WAVE_RUN ?= +test=case +case=workload
+WAVE_NAME ?= workload
+
+.PHONY: bench-wave
+bench-wave: $(BENCH_SOURCES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)/wave
+	@failed=0; \
+	log=$(BENCH_DIR)/wave/$(WAVE_NAME).log; \
+	$(POPPY_SIM) --seed 1 --threads $(BENCH_THREADS) -vcd $(BENCH_DIR)/wave/$(WAVE_NAME).vcd \
+	  $(BENCH_SOURCES) $(BENCH_RTL) $(WAVE_RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	$(call check_run,$$log,$(WAVE_NAME) with its wave file); \
+	grep '^FIGURE latency_cycles' $$log || true; \
+	exit $$failed
+
 # RANDOM START STATE
 # The design's registers and memories start from random values, and the
 # reset runs assert every reset at its minimum length from there.

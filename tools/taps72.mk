@@ -105,6 +105,43 @@ taps72-bench-reset-x: taps72-src
 taps72-bench-saturate: taps72-src
 	$(TAPS72_BENCH) bench-saturate
 
+# LATENCY TRACE
+# The workload's worst output traced register by register from a wave file,
+# on release 4.0, on release 1.2, and on release 1.2 with a quarter of its
+# pairs moved to the closest spacing of 8 cycles (run B2). Each trace must
+# give the latency that the bench prints.
+LATENCY_DIR := $(TAPS72_DIR)/latency
+LOWPOWER_BENCH = $(MAKE) --no-print-directory DESIGN_JSON=$(LOWPOWER_DESIGN_JSON) BENCH_DIR=$(LOWPOWER_DIR)/tb
+
+# $(call latency_trace,WAVE,SLICES,LATENCY,REPORT)
+latency_trace = $(PYTHON) scripts/latency_trace.py $(1) --slices $(2) --expect $(3) > $(4); \
+	status=$$?; cat $(4); exit $$status
+
+.PHONY: taps72-latency-trace taps72-latency-trace-bad
+taps72-latency-trace: taps72-src lowpower-src
+	@mkdir -p $(LATENCY_DIR)
+	$(TAPS72_BENCH) bench-wave WAVE_NAME=workload
+	$(call latency_trace,$(TAPS72_DIR)/tb/wave/workload.vcd,9,28,$(LATENCY_DIR)/release_4_0.txt)
+	$(LOWPOWER_BENCH) bench-wave WAVE_NAME=workload
+	$(call latency_trace,$(LOWPOWER_DIR)/tb/wave/workload.vcd,8,25,$(LATENCY_DIR)/release_1_2.txt)
+	$(PYTHON) scripts/closest_pairs_case.py tests/cases/workload $(LATENCY_DIR)/closest/workload
+	$(LOWPOWER_BENCH) bench-wave WAVE_NAME=closest WAVE_RUN="+test=case +case=workload +casedir=$(LATENCY_DIR)/closest"
+	$(call latency_trace,$(LOWPOWER_DIR)/tb/wave/closest.vcd,8,26,$(LATENCY_DIR)/release_1_2_closest.txt)
+
+# Each bad input must fail with its line: a latency that the wave file does
+# not show, release 1.2's wave file read for nine slices, and a wave file
+# cut short inside its definitions.
+taps72-latency-trace-bad:
+	@mkdir -p $(LATENCY_DIR)/bad
+	! $(PYTHON) scripts/latency_trace.py $(TAPS72_DIR)/tb/wave/workload.vcd --slices 9 --expect 27 \
+		> $(LATENCY_DIR)/bad/expect.log
+	grep '^FAIL: worst latency 28 in the wave file, the bench printed 27' $(LATENCY_DIR)/bad/expect.log
+	! $(PYTHON) scripts/latency_trace.py $(LOWPOWER_DIR)/tb/wave/workload.vcd --slices 9 > $(LATENCY_DIR)/bad/slices.log
+	grep '^FAIL: the wave file has no signal myna_gbf_tb.dut.g_slice\[8\]' $(LATENCY_DIR)/bad/slices.log
+	head -n 2000 $(TAPS72_DIR)/tb/wave/workload.vcd > $(LATENCY_DIR)/bad/cut.vcd
+	! $(PYTHON) scripts/latency_trace.py $(LATENCY_DIR)/bad/cut.vcd --slices 9 > $(LATENCY_DIR)/bad/cut.log
+	grep '^FAIL: the wave file ends before its definitions' $(LATENCY_DIR)/bad/cut.log
+
 # CASES
 # The nine-slice cases, written again by the model's generator and compared
 taps72-cases-check:
