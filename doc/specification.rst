@@ -1081,4 +1081,59 @@ The first full pass (run Y1) routed it with no violation and passed every check 
      - +36.4 and +12.2
      - 0
 
-The latency is two cycles over the plan and three over release 1.2's 25. It is reached where the second sample of a pair follows the first after 8 cycles, which the nine-slice workload has and release 1.2's did not; the cycles of that path were not traced one by one. After the freeze an RTL change needs a reason from a report, a review or a failing test, and is made as a change to ``taps72/rtl.patch`` with its run.
+The latency is two cycles over the plan and three over release 1.2's 25. It is reached where the second sample of a pair follows the first after 8 cycles, which the nine-slice workload has and release 1.2's did not.
+
+We traced the worst output of each workload register by register from a wave file of its four-state run (run B2). The schedule of output ``m`` starts in the cycle after ``x[2m-1]`` is accepted (``pair_start``) and issues one step a cycle, so slice 0's second step is issued ``2 * SLICES`` cycles after ``x[2m-1]`` is captured, whatever the spacing of ``x[2m]``. Word ``m`` is written at the edge after the one that captures ``x[2m]``, and the step could issue in the cycle that this edge begins, but it waits for the steps still ahead of it. From its command on, both releases take the same 17 cycles. The sample latency is therefore ``2 * SLICES + 18`` less the spacing of ``x[2m]`` after ``x[2m-1]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.2 (core cycles)
+     - Release 4.0 (core cycles)
+   * - History write: ``x[2m]`` from the port register into the history SRAM, ``word_written``
+     - 1
+     - 1
+   * - Earliest issue of slice 0's second step
+     - 1
+     - 1
+   * - Wait for the steps of the schedule still ahead of it
+     - 6
+     - 9
+   * - History SRAM read and the ``read_data`` register
+     - 2
+     - 2
+   * - Slice 0's ``samples`` register
+     - 1
+     - 1
+   * - Operand sequence, eight operands, to the last ``operand``
+     - 8
+     - 8
+   * - Multiplier, two stages (``partial_high`` and ``partial_low``, ``product``)
+     - 2
+     - 2
+   * - Accumulator (``acc_q``)
+     - 1
+     - 1
+   * - Cascade add in slice 0 (``cascade_out_q``)
+     - 1
+     - 1
+   * - Rounding (``round_q``)
+     - 1
+     - 1
+   * - Shift, saturation and output port register (``smp_out_valid``)
+     - 1
+     - 1
+   * - Total, against 32
+     - 25
+     - 28
+
+The three extra cycles are all in the wait:
+
+- Two come from the ninth slice. Slice 8 adds one step to each pass, and both are ahead of slice 0's second step, which is step 17 against step 15. The plan counted one of them.
+- One comes from the spacing. Release 4.0's worst outputs have ``x[2m]`` 8 cycles after ``x[2m-1]``, and release 1.2's workload has no pair closer than 9. On a copy of release 1.2's workload with 552 of its 2,212 pairs moved to 8 cycles, release 1.2 gives 26 (run B2), and so does release 1.0.
+- The cascade over nine slices adds nothing, because slice 1's sum is registered in the cycle in which slice 0 accumulates its last product, as in release 1.2.
+
+The sequencer issues its 18 steps in 18 consecutive cycles with no cycle lost to a slice that is not ready, and the coefficient of the last product is registered a cycle ahead of its operand. We found no cycle that the RTL spends against its specification: the order of the steps and the wait of step 17 are those of section Schedule above. The latency follows the pair spacing, and release 4.0's workload gives 28, 27 and 26 at spacings of 8, 9 and 10 cycles (mean 27.05, against 24.84 for release 1.2). Note that the 25 cycles that section Throughput and latency gives for the closest input spacing hold for releases 1.0 to 1.2 only at spacings of 9 or more, and 8 gives 26.
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and is made as a change to ``taps72/rtl.patch`` with its run.

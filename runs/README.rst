@@ -589,6 +589,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 
      - 
      - every bad input failed with its line
+   * - B2
+     - c29eef6
+     - bench with wave files: sample latency traced register by register on releases 1.2 and 4.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - latency 25 (release 1.2), 26 (release 1.2 with pairs at 8 cycles), 28 (release 4.0); no fault found; the trace failed on its three bad inputs
 
 Records:
 
@@ -649,3 +659,4 @@ Records:
 - W4, the trial synthesis of release 4.0 and its outline: ``w4_taps72_trial_synthesis.rst``
 - Y1, release 4.0's first full pass, with the clock report, the sign-off's lines and the estimates that stand in for its power and drop checks: ``y1_taps72_first_pass.rst``
 - K10, release 4.0's power and drop estimates seen to fail: ``k10_checks_seen_to_fail.rst``
+- B2, the sample latency of releases 1.2 and 4.0 traced cycle by cycle, and release 1.2 at the closest pair spacing: ``b2_latency_trace.rst``
