@@ -83,6 +83,8 @@ Sign-off
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN myna_gbf-taps72 (not signed off): 27 passed; open: power, ir, goals; not applicable: antenna, rebuilt, levels, record
 
+Correction (2026-12-24): the stop was a fault of the locked limits, not of the sign-off. They named an estimate for the fakeram_256x64, a macro that release 4.0 does not hold, and were corrected, so the three 'tool:' rows named below were untrue and are withdrawn. With the corrected limits the sign-off's power check gives 48.48 mW and its drop check 0.878% on this layout (run Y2).
+
 Every check passed but three, which stand open on the sign-off's pending list with reasons that start with 'tool:'. The power check stops before its total with ``power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero``: release 4.0's locked limits keep release 1.2's estimate for the fakeram_256x64, which release 4.0 replaces, and an included file can't be overridden. The drop check stops on the same line, and the goal ``power_mw`` has no figure. An earlier pass of the same steps (on the trial tree, before the pin move) also failed the frozen check, which could not read release 1.1's final DEF without the fakeram_256x64's abstract; the configuration now lists that abstract for it, and the frozen check passed here.
 
 - Setup at SS: +36.4 ps, slice 2's multiplier (``operand`` to ``partial_high``, 18 cells, 41.9 ps of clock skew against it). Release 3.0: +38.9 ps on the same path of slice 6.
