@@ -1047,7 +1047,7 @@ RTL freeze
 
 Release 4.0's RTL is frozen at ``taps72/rtl.patch`` as of commit fae030e, and its outline with it: 3,055 sites by 402 rows, a core of 164.970 x 108.540 um (17,905.8 um2) and a die of 169.290 x 112.860 um (19,106.1 um2), aspect 1.500, solved by the floorplan from the trial netlist (run W4) and now fixed in the layout settings. The netlist starts at 53.93%. The sign-off holds the die to the goal ``die_area_um2`` at most 19,107, and the floorplan check holds the aspect, the start within half a point of 54%, the column pitch and the channel.
 
-The first full pass (run Y1) routed it with no violation and passed every check of the sign-off but power and drop, which stop on a locked SRAM estimate that release 4.0 no longer needs (sign-off pending list). Its figures against the budgets:
+The first full pass (run Y1) routed it with no violation and passed every check of the sign-off but power and drop. Those stopped because the locked limits named an estimate for the fakeram_256x64, a macro that release 4.0 does not hold. The limits were corrected, and the sign-off run Y3 gave SIGNOFF PASS with every check, on a layout whose functional scenes hold ``scan_en`` low (subsection Scan enable in the layout below). Its figures against the budgets:
 
 .. list-table::
    :header-rows: 1
@@ -1055,30 +1055,42 @@ The first full pass (run Y1) routed it with no violation and passed every check 
    * - Figure
      - Planned
      - First pass (run Y1)
+     - Signed off (run Y3)
      - Limit or goal
    * - Sample latency, core cycles
      - about 26
+     - 28
      - 28
      - at most 32
    * - Regeneration, clk_div2 cycles
      - about 400
      - 364
+     - 364
      - at most 1,024
    * - Throughput, core cycles a sample
+     - 9.155
      - 9.155
      - 9.155
      - at most 9.16
    * - Power on the workload, mW
      - about 48
-     - 48.48 (estimate, with 24.50 of SRAM estimates)
+     - 48.48 (the project's estimate, and the sign-off's in run Y2)
+     - 48.41, with 24.50 of SRAM estimates
      - at most 50.0
+   * - Static drop, VDD
+     - under 3%
+     - 0.878% (run Y2)
+     - 0.878%
+     - at most 3%
    * - Core and divided insertion at SS, ps
      - about 330 or less, 390
      - 250.6 and 275.0
+     - 254.9 and 276.7
      - 350 and 420
    * - Setup at SS and hold at FF, ps
      - slice multiplier about +20
      - +36.4 and +12.2
+     - +34.4 and +9.0 (shift, ``scan_in[0]``)
      - 0
 
 The latency is two cycles over the plan and three over release 1.2's 25. It is reached where the second sample of a pair follows the first after 8 cycles, which the nine-slice workload has and release 1.2's did not.
@@ -1137,3 +1149,10 @@ The three extra cycles are all in the wait:
 The sequencer issues its 18 steps in 18 consecutive cycles with no cycle lost to a slice that is not ready, and the coefficient of the last product is registered a cycle ahead of its operand. We found no cycle that the RTL spends against its specification: the order of the steps and the wait of step 17 are those of section Schedule above. The latency follows the pair spacing, and release 4.0's workload gives 28, 27 and 26 at spacings of 8, 9 and 10 cycles (mean 27.05, against 24.84 for release 1.2). Note that the 25 cycles that section Throughput and latency gives for the closest input spacing hold for releases 1.0 to 1.2 only at spacings of 9 or more, and 8 gives 26.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and is made as a change to ``taps72/rtl.patch`` with its run.
+
+Scan enable in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout times both modes in scenes of its own and repairs hold in all four (functional and shift, slow and fast). Release 4.0's functional scenes read the functional constraints with ``scan_en`` and ``scan_in`` held low, as the sign-off's functional mode does, so that setup repair no longer spends buffers on scan paths to the clock gates' test enables and the scan muxes. The shift scenes keep ``scan_en`` free: held high, it leaves the clock gates passing no rising edge in the timer, and the registers behind them would get no hold repair in shift. Releases 1.0 to 3.0 keep ``scan_en`` free in both, and release 2.2 changes only its budget (run A1).
+
+Against the first pass, with both free (run Y1), the layout of run Y3 has 69 um2 fewer repair buffers and 3.5 points less SLVT. Hold buffers rose by 7.5 um2, because the scan paths' hold is set by the skew between neighbouring flops, the same under ``scan_clk`` as under ``clk_core``. The least hold is now the shift mode's +9.0 ps from ``scan_in[0]`` to the head of chain 0, whose only hold budget is ``scan_clk``'s, against +12.2 ps in run Y1.
