@@ -81,6 +81,8 @@ if {$limit_override ne ""} {
 
 # LIBRARIES
 # Every view must be characterized at the supply that the grid is solved for.
+# The views are not loaded, because the solver adds a cell's own Liberty
+# power to the power that is set for it, which would count each cell twice.
 foreach lib $libs {
     set channel [open $lib]
     set nominal ""
@@ -96,24 +98,41 @@ foreach lib $libs {
     if {abs($nominal - $supply) > 1e-6} {
         fail "$lib is characterized at $nominal V, not at the supply of $supply V"
     }
-    read_liberty $lib
 }
 
+# The kit's RC values are in its Liberty units, which a library without
+# cells sets here.
+set units_lib [file join $out_dir units.lib]
+set channel [open $units_lib w]
+puts $channel "library (ir_estimate_units) {
+  delay_model : table_lookup ;
+  time_unit : \"1ps\" ;
+  voltage_unit : \"1V\" ;
+  current_unit : \"1mA\" ;
+  pulling_resistance_unit : \"1kohm\" ;
+  leakage_power_unit : \"1nW\" ;
+  capacitive_load_unit (1,ff) ;
+  nom_voltage : $supply ;
+}"
+close $channel
+read_liberty $units_lib
+
 # LAYOUT
-# A DEF carries no layer resistance, so the kit's values and the grid stage's
-# M8 and M9 values are set in every case. They equal those in the database.
-if {[file extension $layout] eq ".odb"} {
-    read_db $layout
-} else {
-    read_lef $tech_lef
-    foreach lef $cell_lefs {
-        read_lef $lef
-    }
-    foreach master {fakeregfile_128x64 fakeram7_64x21 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
-        read_lef $kit_dir/lef/$master.lef
-    }
-    read_def $layout
+# The final DEF is read, with the kit's LEF. The solver joins every shape of
+# a macro's supply pin at one terminal, as the LEF gives the SRAMs' M4 bars
+# in one port. A DEF carries no layer resistance, so the kit's values and the
+# grid stage's M8 and M9 values are set here. They equal those in the database.
+if {[file extension $layout] ne ".def"} {
+    fail "$layout is not a DEF"
 }
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach master {fakeregfile_128x64 fakeram7_64x21 fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+    read_lef $kit_dir/lef/$master.lef
+}
+read_def $layout
 source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
@@ -217,8 +236,8 @@ puts [format "power: %.2f mW (%.2f mW of the table and %.2f mW of estimates for 
     [expr {($table_w + $estimate_w) * 1e3}] [expr {$table_w * 1e3}] [expr {$estimate_w * 1e3}] $macros]
 
 # SOURCES
-# Both rails are fed over every shape of the top supply layer, which must
-# hold the pins of the rail, so that the grid is fed where the chip feeds it.
+# The solver feeds each rail at its pin shapes, which must all lie on the top
+# supply layer, so that the grid is fed where the chip feeds it.
 set tech_layers [[[ord::get_db] getTech] getLayers]
 set top_number -1
 foreach layer $tech_layers {
