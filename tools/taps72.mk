@@ -346,10 +346,13 @@ taps72-power-estimate-bad:
 # STATIC DROP ESTIMATE
 # The sign-off's drop check stops on the same fakeram_256x64 estimate as its
 # power check (signoff/pending). scripts/ir_estimate.tcl solves the final
-# layout at TT in laypnr, with every instance's power from the sign-off's
+# DEF at TT in OpenROAD, with every instance's power from the sign-off's
 # table, the SRAM estimates added, and both rails fed over their M9 straps.
+# laypnr's solver read about a third high at the SRAM pins (run K11): it
+# spreads a macro's current over the nodes of its M4 bars and leaves the
+# bars apart, where the LEF gives them in one port.
 # The layout, run and limits can be pointed at another release.
-TAPS72_IR_LAYOUT ?= $(TAPS72_PNR_DIR)/6_final.odb
+TAPS72_IR_LAYOUT ?= $(TAPS72_PNR_DIR)/6_final.def
 TAPS72_IR_RUN ?= $(BUILD)/signoff/$(TOP)-taps72
 TAPS72_IR_LIMITS ?= signoff/$(TOP)_taps72.limits.toml
 TAPS72_IR_LIMIT_PCT ?=
@@ -361,7 +364,7 @@ TAPS72_IR_LIBS := $(TYPICAL_LIBS) $(filter-out $(TYPICAL_LIBS),$(addprefix $(LIB
 # with its log in FOLDER, and returns the check's status.
 ir_estimate = IR_LAYOUT=$(TAPS72_IR_LAYOUT) IR_RUN=$(1) IR_LIMITS=$(TAPS72_IR_LIMITS) IR_LIMIT_PCT=$(2) \
 	IR_DIR=$(3) IR_LIBS="$(TAPS72_IR_LIBS)" IR_THREADS=$(TAPS72_IR_THREADS) \
-	$(PNR_EXE) -exit scripts/ir_estimate.tcl > $(3)/ir_estimate.log 2>&1
+	$(OPENROAD_EXE) -exit scripts/ir_estimate.tcl > $(3)/ir_estimate.log 2>&1
 
 .PHONY: taps72-ir-estimate taps72-ir-estimate-bad
 taps72-ir-estimate: $(TAPS72_IR_LIBS)
