@@ -589,6 +589,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 
      - 
      - every bad input failed with its line
+   * - K11
+     - 388069f
+     - drop estimate against the sign-off's solution, releases 3.0 and 4.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 0.885% and 0.867% against the sign-off's 0.897% and 0.878%; both bad inputs failed with their lines
 
 Records:
 
@@ -649,3 +659,4 @@ Records:
 - W4, the trial synthesis of release 4.0 and its outline: ``w4_taps72_trial_synthesis.rst``
 - Y1, release 4.0's first full pass, with the clock report, the sign-off's lines and the estimates that stand in for its power and drop checks: ``y1_taps72_first_pass.rst``
 - K10, release 4.0's power and drop estimates seen to fail: ``k10_checks_seen_to_fail.rst``
+- K11, the drop estimate's excess at the SRAM pins found and removed: ``k11_drop_estimate_sram_pins.rst``
