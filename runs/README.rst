@@ -599,6 +599,36 @@ One row per run that decided something. Each run is named by its stage and a num
      - n/a
      - n/a
      - latency 25 (release 1.2), 26 (release 1.2 with pairs at 8 cycles), 28 (release 4.0); no fault found; the trace failed on its three bad inputs
+   * - K11
+     - 388069f
+     - drop estimate against the sign-off's solution, releases 3.0 and 4.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 0.885% and 0.867% against the sign-off's 0.897% and 0.878%; both bad inputs failed with their lines
+   * - Y2
+     - cc461fd
+     - the sign-off's power and drop checks alone on run Y1's layout, with the corrected limits
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power 48.48 mW, the estimate's figure; drop 0.878% on VDD against the estimate's 1.226%
+   * - Y3
+     - f0e4eb7
+     - release 4.0 signed off with the corrected limits, functional scenes with scan_en held low (SIGNOFF PASS, 30 checks, with record rows)
+     - +34.4 at SS (slice 5's multiplier)
+     - 0
+     - +9.0 (FF, shift, scan_in[0] to the head of chain 0)
+     - none after the second extra iteration
+     - 0
+     - 7,086.1
+     - 43,912 cells (624 spare, 127 clock gates), 14 SRAMs; core insertion 254.9 ps, divided 276.7 ps; power 48.41 mW, drop 0.878%; latency 28, regeneration 364
 
 Records:
 
@@ -660,3 +690,6 @@ Records:
 - Y1, release 4.0's first full pass, with the clock report, the sign-off's lines and the estimates that stand in for its power and drop checks: ``y1_taps72_first_pass.rst``
 - K10, release 4.0's power and drop estimates seen to fail: ``k10_checks_seen_to_fail.rst``
 - B2, the sample latency of releases 1.2 and 4.0 traced cycle by cycle, and release 1.2 at the closest pair spacing: ``b2_latency_trace.rst``
+- K11, the drop estimate's excess at the SRAM pins found and removed: ``k11_drop_estimate_sram_pins.rst``
+- Y2, the sign-off's power and drop on run Y1's layout with the corrected limits: ``y2_taps72_power_drop.rst``
+- Y3, release 4.0 signed off, with the scan-enable comparison, the clock report, power by group, the hand-off checks and the worst-path table: ``y3_taps72_signoff.rst``
