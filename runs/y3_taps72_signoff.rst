@@ -616,5 +616,5 @@ Worst paths
 Not checked
 -----------
 
-- The drop estimate was not run. The power estimate was run only as a cross-check.
+- The drop estimate is no longer a step. Run after the fix of run K11 (commit aef15dd) on this layout and this run's power table, as a cross-check, it gives 0.866% on VDD and 0.858% on VSS at the same SRAM, against the sign-off's 0.878% and 0.859%.
 - The SRAMs' timing and power rest on typical-only views and the specification's estimates, as in every release.
