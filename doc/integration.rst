@@ -59,12 +59,12 @@ Releases 1.0 to 2.2 have release 1.0's outline, pins and pin order, so each goes
      - 281.25 MHz
      - 100 MHz
      - 43.7 mW (runs S21 and S22)
-   * - 4.0, first pass, not signed off
+   * - 4.0
      - 1.125 GHz
      - 562.5 MHz
      - 281.25 MHz
      - 100 MHz
-     - 48.5 mW, the project's estimate (run Y1)
+     - 48.4 mW (run Y3)
 
 Release 3.0 outline and pins
 ----------------------------
@@ -77,13 +77,47 @@ Release 3.0 outline and pins
 Release 4.0 outline and pins
 ----------------------------
 
-Release 4.0 has passed its first full pass and is not signed off (run Y1). Its outline and pins are fixed by its RTL freeze, so a chip can plan its slot from them.
+Release 4.0 is signed off (run Y3). It is a changed requirement of the derivative: nine MAC slices and 72 taps where the requirements plan eight and 64, with 14 SRAMs in place of 13, so it needs a larger slot of its own. The function, register map and interface are release 1.2's with the changes of the interface specification's section Release 4.0.
 
 - Die 169.290 x 112.860 um (19,106 um2), 1.5:1, long west to east; core 164.970 x 108.540 um, 2.16 um inside the die on each side. It is 23.7% larger than release 1.1's slot, so release 4.0 does not drop into it.
 - 232 signal pins, each on release 1.1's edge and in release 1.1's order along it: 66 west from 4.6 to 108.3 um (sample input and output on M4), 36 north from 12.4 to 119.7 um (slot timing and leakage report on M5), 106 east from 44.5 to 108.3 um (AXI4-Lite on M4, beside the upper half of the shape SRAM and above it) and 24 south from 65.9 to 103.9 um (clocks, resets, ``div_sync`` and scan on M5). The `release 4.0 pin table <taps72_pins.rst>`__ gives every pin by edge, written from the committed ``taps72/pins.tcl``, which ``make taps72-pin-table`` compares with the layout.
-- The abstract (``make taps72-views``) has this die and these pins (``make taps72-abstract-check``). The chip-side constraints are release 1.1's ``myna_gbf_chip.sdc``, unchanged, and ``make taps72-chip-check`` timed the small top with release 4.0's models at SS and FF.
-- Samples keep the 8-cycle rule, and release 4.0 adds a pair rule: at least 18 core cycles between the first samples of two pairs. A 122.88 Msps stream retimed to ``clk_core`` keeps both. A ``slot_start`` that falls inside a pair abandons it and drops the next sample as well, with ``STATUS.overrun``, so the slot boundaries should fall between pairs, as they do when the stream is aligned to its slots (interface specification, section Release 4.0).
-- Power on the workload is estimated at 48.5 mW (run Y1), of which 24.5 mW are the specification's SRAM estimates, the fakeram_256x128's 2.0 mW among them, and the static drop at 1.23% of 0.70 V. The sign-off's own power and drop checks stop on a locked estimate for the fakeram_256x64, which release 4.0 no longer holds (the sign-off's pending list), so both figures are the project's stand-in estimates. The drop estimate read about a third above the sign-off's figure on release 3.0.
+- SRAMs: 9 x ``fakeram7_64x21`` (one coefficient SRAM a slice), 2 x ``fakeregfile_128x64`` (history), 2 x ``fakeram7_256x32`` (averager) and 1 x ``fakeram_256x128`` (shape memory, which replaces release 1.2's ``fakeram_256x64``).
+- The abstract (``make taps72-views``) has this die and these pins (``make taps72-abstract-check``). The chip-side constraints are release 1.1's ``myna_gbf_chip.sdc``, unchanged, and ``make taps72-chip-check`` timed the small top with release 4.0's models at SS and FF (run Y3).
+
+Samples must keep two rules, and a 122.88 Msps stream retimed to ``clk_core`` keeps both:
+
+- At least 8 core cycles between accepted samples, as in every release. A closer sample is dropped and sets ``STATUS.overrun``.
+- At least 18 core cycles between the first samples of two pairs. A sample that breaks it is dropped with ``STATUS.overrun`` and starts no pair. A ``slot_start`` that falls inside a pair abandons it and drops the next sample as well, with ``STATUS.overrun``, so the slot boundaries should fall between pairs, as they do when the stream is aligned to its slots (interface specification, section Release 4.0).
+
+Clocks and power of the signed-off layout (run Y3, the project's clock report from the final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS
+     - Insertion at FF
+     - Skew within, SS
+     - Worst skew to clk_core, SS and FF
+   * - clk_core
+     - 236.7 to 254.9 ps
+     - 141.2 to 157.6 ps
+     - 18.2 ps
+     -
+   * - clk_div2
+     - 264.8 to 276.7 ps
+     - 166.6 to 176.5 ps
+     - 11.9 ps
+     - 40.0 and 35.3 ps
+   * - clk_div4
+     - 255.3 to 260.4 ps
+     - 163.1 to 167.5 ps
+     - 5.0 ps
+     - 23.7 and 26.3 ps
+
+- Power on the workload at TT is 48.4 mW from the sign-off (run Y3), of which 32.5 mW are in the SRAMs and 24.5 mW are the specification's SRAM estimates, the fakeram_256x128's 2.0 mW among them, scaled from the 256x64's by its data width. About half of the total therefore rests on estimates.
+- The static drop from the sign-off is 0.88% on VDD and 0.86% on VSS, at slice 7's coefficient SRAM, with ideal supplies on the 15 M9 straps of VDD and the 16 of VSS. The chip's grid adds its own drop.
+- The least hold margin is +9.0 ps at FF, in the shift mode from ``scan_in[0]``, and the functional mode's is +10.0 ps. A chip's flat timing can take 4 to 6 ps of that.
 
 Clocks
 ------
