@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Every release of Myna-GBF is built from one checkout. The RTL, bench and flow of release 1.0 stay as they were at its release, so that make rebuilds its database, and each later release is a patch on them that make applies to a copy. Every signed-off release up to 2.2 keeps release 1.0's outline, pins and pin order, so the chip can take any of them into the same slot. Release 3.0 is a derivative for the chip's compact slot, with a new outline and new pin positions on release 1.1's edges and in its order.
+Every release of Myna-GBF is built from one checkout. The RTL, bench and flow of release 1.0 stay as they were at its release, so that make rebuilds its database, and each later release is a patch on them that make applies to a copy. Every signed-off release up to 2.2 keeps release 1.0's outline, pins and pin order, so the chip can take any of them into the same slot. Release 3.0 is a derivative for the chip's compact slot, with a new outline and new pin positions on release 1.1's edges and in its order. Release 4.0 is a derivative with nine slices and 14 SRAMs in a larger outline of its own, again on release 1.1's edges and in its order.
 
 The RTL was frozen with the outline: the die is 152.17 um wide and 101.52 um high (core 147.85 x 97.20 um, 2,738 sites by 360 rows). It changed once before release 1.0, with a failing test as its reason (run S4, commit 41fea71), and once as the ECO of release 1.1, again with failing tests as its reason.
 
@@ -546,3 +546,102 @@ Open, or resting on estimates
 - The route stage's global route left one track over the adjusted capacity of one gcell edge that still had free tracks (run V1).
 - Release 1.2's items stand: half of the power is the specification's SRAM estimates, the SRAM views are typical only, the activity comes from a zero-delay run, the history SRAMs' read clocks run in 82% of cycles, and the coefficient register's clear rules that change only power cannot be seen at the ports.
 
+
+Release 4.0
+-----------
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is release 1.2's function at 1.125 GHz with nine MAC slices and 72 taps. The shape memory of 36 unique taps a setting does not fit the ``fakeram_256x64``, so a ``fakeram_256x128`` holds it, and the block has 14 SRAMs. This is a changed requirement of the derivative (the requirements plan eight slices and 13 SRAMs and accept 6 to 9 slices), recorded in the specification's section Release 4.0 and the design review's rows P1 to P5. The register map gains the wider shape access, and a pair rule of 18 core cycles joins the sample rule of 8 (interface specification, section Release 4.0). Throughput stays at 9.155 core cycles a sample, latency is 28 core cycles against 32 and regeneration 364 clk_div2 cycles against 1,024.
+
+The RTL is a patch on release 1.0's (``taps72/rtl.patch``), frozen with the outline at commit fae030e, and the bench patch (``taps72/tb.patch``) was written from the specification. The layout is release 1.1's flow with ``taps72/flow.patch``: a 1.5:1 outline solved in sites and rows for 54% starting utilization, nine slice columns, the shape SRAM on the south edge with the averager pair north of it, a designed core tree on M6 and M7, and release 1.1's pin edges and pin order.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+- The trial synthesis (run W4) gave 35,467 cells and 6,431.9 um2 at scan-flop area, proved equal to the RTL, and set the outline: 3,055 sites by 402 rows, a die of 169.290 x 112.860 um, starting at 53.93%.
+- The trial layout (run X1) moved the AXI pins beside the upper half of the shape SRAM after the congestion map showed 104% over it. The designed core tree (run C4) gave 254.5 ps of insertion at SS against the stock tree's 335.9 ps.
+- The first full pass (run Y1) passed every check but power and drop, which stopped on an estimate in the locked limits for the fakeram_256x64. The limits were corrected, and the sign-off then gave 48.48 mW and 0.878% on that layout (run Y2).
+- The layout's functional scenes now hold ``scan_en`` low, as the sign-off does, which saved 69 um2 of repair buffers (specification, section Release 4.0, subsection Scan enable in the layout). Run Y3 signed that layout off.
+- The 28 cycles of latency were traced register by register (run B2): the ninth slice adds two steps ahead of slice 0's last, and the workload's closest pairs are 8 cycles apart. No fault was found.
+
+Before and after, from release 3.0's run S21 and release 4.0's run Y3:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Release 3.0 (S21)
+     - Release 4.0 (Y3)
+   * - Slices, taps, SRAMs
+     - 8, 64, 13
+     - 9, 72, 14
+   * - Die
+     - 142.34 x 94.77 um, 13,489.9 um2
+     - 169.29 x 112.86 um, 19,106.1 um2
+   * - Starting utilization (floorplan check)
+     - 66.27%
+     - 53.93%
+   * - Routed: cells, taps and SRAMs over the core
+     - 8,956.7 um2, 71.74%
+     - 10,395.7 um2, 58.06%
+   * - Cells besides the SRAMs
+     - 39,985
+     - 43,912
+   * - Routed wire length
+     - 224,728 um
+     - 265,192 um
+   * - Worst setup at SS
+     - +38.9 ps (slice multiplier)
+     - +34.4 ps (slice multiplier)
+   * - Worst hold at FF
+     - +9.2 ps (core to clk_div2 crossing)
+     - +9.0 ps (shift, ``scan_in[0]`` to its chain's head)
+   * - Insertion, core and divided (SS)
+     - 278.6 ps, 306.6 ps
+     - 254.9 ps, 276.7 ps
+   * - Skew within a domain, across domains
+     - 17.5 ps, 42.4 ps
+     - 18.2 ps, 40.0 ps
+   * - Power: SRAMs by Liberty / the specification's SRAM estimates
+     - 7.24 / 22.00 mW
+     - 8.01 / 24.50 mW
+   * - Power: flops / clock buffers and muxes / clock gates / other logic
+     - 6.03 / 3.58 / 0.27 / 4.54 mW
+     - 6.56 / 3.44 / 0.34 / 5.55 mW
+   * - Power, total
+     - 43.66 mW
+     - 48.41 mW
+   * - Static drop
+     - 0.90%
+     - 0.88%
+
+Other targets: ``make taps72-src``, ``taps72-synth``, ``taps72-eq-synth``, ``taps72-layout``, ``taps72-eq``, ``taps72-bench``, ``taps72-bench-reset-x``, ``taps72-bench-saturate``, ``taps72-cases-check``, ``taps72-views``, ``taps72-abstract-check``, ``taps72-chip-check``, ``taps72-pin-table``, ``taps72-pin-doc``, ``taps72-clock-report``, ``taps72-vt-mix``, ``taps72-scan-shift``, ``taps72-spare-report``, ``taps72-pictures``, ``taps72-worst-paths``, ``taps72-families``, ``taps72-congestion``, ``taps72-area``, ``taps72-checks-bad``, ``power-split-4.0``, ``taps72-power-estimate``, ``taps72-ir-estimate`` and ``taps72-latency-trace``.
+
+What the chip takes
+~~~~~~~~~~~~~~~~~~~
+
+Every view is new: netlist, SPEF, GDS, LEF abstract and timing models (``make taps72-views``, into ``build/taps72/views``). The abstract is 169.290 x 112.860 um with 232 signal pins, each on release 1.1's edge and in its order, as the sign-off's frozen pin-order check against release 1.1's final DEF shows, and ``make taps72-abstract-check`` holds it to ``taps72/pins.tcl``. The integration notes give the outline, the pins by edge, both sample rules, the clocks, power and drop (`release 4.0 pin table <taps72_pins.rst>`__). The constraints are release 1.2's functional and shift constraints and release 1.1's chip-side constraints. Power is 48.4 mW at TT on the locked workload, half of it the specification's SRAM estimates, and the static drop is 0.88%.
+
+.. image:: taps72_layout_floorplan.png
+   :alt: Floorplan of release 4.0
+
+Release 4.0's layout from run Y3 (`routed layout <taps72_layout.png>`__): nine coefficient SRAMs across the middle, the shape SRAM on the south edge at the east, the averager pair north and west of it, and the pins on release 1.1's edges.
+
+Signed off
+~~~~~~~~~~
+
+Release 4.0 is signed off at full size in both modes by the ``signoff`` command with the specification's limits and the configuration ``signoff/myna_gbf_taps72.toml`` (record rows ``myna_gbf-taps72``): the locked bench on release 4.0's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, power, DRC and LVS, the goals (throughput, latency, regeneration, ``die_area_um2`` at most 19,107 and ``power_mw`` at most 50.0), and the frozen pin order against release 1.1's final DEF. The project's own checks ran in the same steps (``make taps72-signoff``): the base check of release 1.0, the cases against their generator, the equivalence checker's proof of the synthesized and final netlists against the RTL, the crossing table, floorplan and scan rules, clock skew and insertion at SS and FF in both modes with the SRAM pins among the sinks, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the pictures, the pin table and its document, the views, the abstract against the pin table, the chip-side constraints, area by kind, the power split, the power estimate as a cross-check with its bad input, the floorplan check's bad inputs and the worst-path table.
+
+Run Y3 (``make taps72-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and all 30 steps passed (`record of run Y3 <../runs/y3_taps72_signoff.rst>`__).
+
+Open, or resting on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nine slices, 72 taps and 14 SRAMs are a changed requirement of the derivative, and the ``fakeram_256x128``'s 2.0 mW is an estimate scaled from the 256x64's.
+- Latency is 28 core cycles, two over the plan (run B2). At the same 8-cycle pair spacing releases 1.0 to 1.2 give 26, not the 25 that the specification states for the closest spacing.
+- A ``slot_start`` inside a pair costs one more sample and sets ``STATUS.overrun``.
+- The least hold is +9.0 ps at FF, the shift mode's path from ``scan_in[0]``, since the functional scenes no longer repair scan paths.
+- Power is 48.41 mW against the goal of 50.0, 3.2% of margin, and the history SRAMs' read clocks run in 92% of core cycles.
+- Release 1.2's items stand: half of the power is the specification's SRAM estimates, the SRAM views are typical only and the activity comes from a zero-delay run.

@@ -28,3 +28,5 @@ The two checks that stand in for the sign-off's power and drop checks on release
 The drop estimate was also seen to fail by hand, with no make rule kept, on a table with one line deleted (``1 placed instances with a supply pin are not in ...``), on a power log without its last line, on release 3.0's table against release 4.0's layout, on an SS Liberty in the list (``characterized at 0.63 V, not at the supply of 0.7 V``) and on a solver error (``FAIL: VDD: the solver stopped: PSM-0021``).
 
 Both estimates were also run on release 3.0's run S22, where the sign-off's own checks ran: the power estimate gave the sign-off's 43.66 mW, and the drop estimate 1.245% (VDD) and 1.099% (VSS) against the sign-off's 0.897% and 0.847%, at the same SRAM pin. The drop estimate therefore reads about a third high there, and the cause was not found.
+
+Run K11 later found the cause: the solver that the estimate first ran in spread each SRAM's current over its supply bars as separate terminals. Solved in OpenROAD, which keeps the pin as one terminal, the estimate gives 0.885% on release 3.0 against the sign-off's 0.897%.
