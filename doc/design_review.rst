@@ -327,7 +327,7 @@ Rows P1 to P5 are the findings on the plan of release 4.0, nine slices and 72 ta
      - The nine slice columns were given 74 um, a pitch of 8.22 um. Each coefficient SRAM stands 1.08 um into its column and its pin keep-out ends 9.83 um in, so the next SRAM's body would stand 0.53 um inside it. The columns would also start near 64%, and 6.6 um of the core was left to no zone.
      - serious
      - The west zone takes its minimum (15.92 um), the east zone what its SRAMs need (66.48 um), and the nine columns the rest, 9.175 um each (9.126 to 9.180 um on the site grid). The floorplan check holds the pitch to at least 8.75 um, and any east width that grows comes out of the columns.
-     - The floorplan check's pitch rule, seen to fail at 7.938 um (run K9); the trial placement's picture and congestion map (run X1); the first full pass (run Y1)
+     - The floorplan check's pitch rule, seen to fail at 7.938 um (run K9); the trial placement's picture and congestion map (run X1); the first full pass (run Y1) and the signed-off layout (run Y3)
    * - P2
      - With the averager pair against the shape SRAM's x range the two bodies stand 4.32 um apart, under the 8 um narrow-channel rule, while the shape SRAM's upper 46 pins, ``clk`` among them, face that gap.
      - serious
@@ -337,7 +337,7 @@ Rows P1 to P5 are the findings on the plan of release 4.0, nine slices and 72 ta
      - Core insertion grows with the core (278.6 ps at 138 x 90 um, 310.8 ps at 148 x 97 um), about 347 to 365 ps at 164 x 108 um against the 350 ps limit, and the plan read the clock report only after the outline was fixed.
      - serious
      - The core tree is designed: trunk nets on M6 and M7 at double width and spacing, LVT buffers from a BUFx24 root at the south middle, the divider flops on the clock mux, and no root cell of the tree builder's own. The trial tree on the trial floorplan gave 254.5 ps at SS with all 16 SRAM clock pins among the sinks, against 335.9 ps for the stock tree.
-     - The trial tree's clock report at both corners and in both modes before the freeze (run C4); the clock report of the first full pass (run Y1); the sign-off's clock checks
+     - The trial tree's clock report at both corners and in both modes before the freeze (run C4); the clock report of the first full pass (run Y1) and of the signed-off layout (run Y3); the sign-off's clock checks
    * - P4
      - The example outline, 3,030 sites by 404 rows, is a 1.5:1 core, so the die is 1.481, outside the floorplan check's 1.5 within 1%, and the cell fill outside the keep-outs left out the pin keep-outs.
      - minor
