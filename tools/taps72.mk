@@ -339,8 +339,7 @@ taps72-area:
 	cat $(TAPS72_PNR_DIR)/reports/area_by_kind.rst
 
 # POWER BY GROUP
-# The SRAM estimates come from the limits, since the sign-off's power check
-# stops before its total (signoff/pending).
+# The SRAM estimates come from the limits, as the sign-off adds them.
 power-split-4.0:
 	@mkdir -p $(POWER_SPLIT_DIR)
 	$(PYTHON) scripts/power_split.py $(BUILD)/signoff/$(TOP)-taps72 --csv $(POWER_SPLIT_DIR)/release_4_0.csv \
@@ -351,10 +350,8 @@ taps72-signoff:
 	bash scripts/taps72_steps.sh
 
 # POWER ESTIMATE
-# The sign-off's power check stops on the locked estimate for the
-# fakeram_256x64, which release 4.0 no longer holds (signoff/pending). Its
-# per-instance table and the estimates of the SRAMs that the layout holds
-# give the total in its place, held to the goal.
+# A cross-check of the sign-off's total: its per-instance table and the
+# estimates of the SRAMs that the layout holds, held to the goal.
 TAPS72_POWER_RUN := $(BUILD)/signoff/$(TOP)-taps72
 TAPS72_POWER_ARGS := --limits signoff/$(TOP)_taps72.limits.toml --goal 50.0
 
@@ -381,8 +378,8 @@ taps72-power-estimate-bad:
 	grep '^FAIL: .*power.log is missing or has no line SCRIPT FINISHED' $(TAPS72_POWER_BAD)/unfinished.log
 
 # STATIC DROP ESTIMATE
-# The sign-off's drop check stops on the same fakeram_256x64 estimate as its
-# power check (signoff/pending). scripts/ir_estimate.tcl solves the final
+# A cross-check of the sign-off's drop, run by hand and not among the
+# steps. scripts/ir_estimate.tcl solves the final
 # DEF at TT in OpenROAD, with every instance's power from the sign-off's
 # table, the SRAM estimates added, and both rails fed over their M9 straps.
 # laypnr's solver read about a third high at the SRAM pins (run K11): it
