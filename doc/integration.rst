@@ -77,7 +77,7 @@ Release 3.0 outline and pins
 Release 4.0 outline and pins
 ----------------------------
 
-Release 4.0 is signed off (run Y3). It is a changed requirement of the derivative: nine MAC slices and 72 taps where the requirements plan eight and 64, with 14 SRAMs in place of 13, so it needs a larger slot of its own. The function, register map and interface are release 1.2's with the changes of the interface specification's section Release 4.0.
+Release 4.0 is commit 32d7c0a, signed off by runs Y3 and Y4. It is a changed requirement of the derivative: nine MAC slices and 72 taps where the requirements plan eight and 64, with 14 SRAMs in place of 13, so it needs a larger slot of its own. The function, register map and interface are release 1.2's with the changes of the interface specification's section Release 4.0.
 
 - Die 169.290 x 112.860 um (19,106 um2), 1.5:1, long west to east; core 164.970 x 108.540 um, 2.16 um inside the die on each side. It is 23.7% larger than release 1.1's slot, so release 4.0 does not drop into it.
 - 232 signal pins, each on release 1.1's edge and in release 1.1's order along it: 66 west from 4.6 to 108.3 um (sample input and output on M4), 36 north from 12.4 to 119.7 um (slot timing and leakage report on M5), 106 east from 44.5 to 108.3 um (AXI4-Lite on M4, beside the upper half of the shape SRAM and above it) and 24 south from 65.9 to 103.9 um (clocks, resets, ``div_sync`` and scan on M5). The `release 4.0 pin table <taps72_pins.rst>`__ gives every pin by edge, written from the committed ``taps72/pins.tcl``, which ``make taps72-pin-table`` compares with the layout.

@@ -629,6 +629,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 7,086.1
      - 43,912 cells (624 spare, 127 clock gates), 14 SRAMs; core insertion 254.9 ps, divided 276.7 ps; power 48.41 mW, drop 0.878%; latency 28, regeneration 364
+   * - Y4
+     - 32d7c0a
+     - release run of release 4.0 from a clean clone (SIGNOFF PASS, 31 checks, record check passed), with releases 3.0 and 2.2 signed off again beside it
+     - +34.4 at SS (slice 5's multiplier)
+     - 0
+     - +9.0 (FF, shift)
+     - none after the second extra iteration
+     - 0
+     - 7,086.1
+     - final DEF equal to Y3's; releases 3.0 and 2.2 with the final DEFs of S22 and S19
 
 Records:
 
@@ -693,3 +703,4 @@ Records:
 - K11, the drop estimate's excess at the SRAM pins found and removed: ``k11_drop_estimate_sram_pins.rst``
 - Y2, the sign-off's power and drop on run Y1's layout with the corrected limits: ``y2_taps72_power_drop.rst``
 - Y3, release 4.0 signed off, with the scan-enable comparison, the clock report, power by group, the hand-off checks and the worst-path table: ``y3_taps72_signoff.rst``
+- Y4, the release run of release 4.0, with releases 3.0 and 2.2 beside it: ``y4_release_4_0.rst``

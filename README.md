@@ -12,13 +12,13 @@ Release 3.0's signed-off layout from runs S21 and S22, at about the same scale: 
 
 <img src="doc/taps72_layout_floorplan.png" width="500" alt="Floorplan of release 4.0's signed-off layout">
 
-Release 4.0's signed-off layout from run Y3, at about the same scale: 169.29 x 112.86 um, nine coefficient SRAMs across the middle, the 84 um shape SRAM on the south edge at the east, the averager pair north and west of it, and release 1.1's pin edges and pin order.
+Release 4.0's signed-off layout from runs Y3 and Y4, at about the same scale: 169.29 x 112.86 um, nine coefficient SRAMs across the middle, the 84 um shape SRAM on the south edge at the east, the averager pair north and west of it, and release 1.1's pin edges and pin order.
 
 ## Targets and results
 
-Each column is the release run from a clean checkout named in its heading. Runs S7, S9, S12, S15, S18, S21 and Y3 made the same layouts with `--record`. Release 4.0's column is run Y3's until its release run.
+Each column is the release run from a clean checkout named in its heading. Runs S7, S9, S12, S15, S18, S21 and Y3 made the same layouts with `--record`.
 
-| Target | Limit | Release 1.1 (de81cd9, S8) | Release 2.0 (4a9f088, S10) | Release 2.1 (c267c68, S13) | Release 1.2 (05607df, S16) | Release 2.2 (01f8654, S19) | Release 3.0 (511b967, S22) | Release 4.0 (Y3) |
+| Target | Limit | Release 1.1 (de81cd9, S8) | Release 2.0 (4a9f088, S10) | Release 2.1 (c267c68, S13) | Release 1.2 (05607df, S16) | Release 2.2 (01f8654, S19) | Release 3.0 (511b967, S22) | Release 4.0 (32d7c0a, Y4) |
 |---|---|---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS, both modes | pass | pass | pass | pass | pass | pass | pass |
 | clk_core period (clk_div2, clk_div4) | | 888.9 ps (1,777.8, 3,555.6) | 813.8 ps (1,627.6, 3,255.2) | 813.8 ps (1,627.6, 3,255.2) | 888.9 ps (1,777.8, 3,555.6) | 813.8 ps (1,627.6, 3,255.2) | 888.9 ps (1,777.8, 3,555.6) | 888.9 ps (1,777.8, 3,555.6) |
@@ -53,7 +53,7 @@ Paths through the SRAMs rest on their typical-only timing views, and power and d
 - 2.2: commit 01f8654, run S19. Release 2.1's function at 47.0 mW in place of 84.0 mW, with release 1.2's SRAM clock gates and coefficient registers in the grade's slice, as a new layout at 1.2288 GHz in 1.1's outline and pins. Signed off, the current speed grade.
 - 3.0: commit 511b967, run S22. Release 1.2's function, power and clock in the chip's compact slot: a new 1.5:1 outline of 13,490 um2 in place of 15,449, with release 1.1's pin edges and pin order, new pin positions and a new abstract. Signed off. It is a derivative for a new slot, not a drop-in for 1.1.
 
-- 4.0: signed off in run Y3; the release run follows. Release 1.2's function with nine slices and 72 taps, the shape memory in a fakeram_256x128, in a 1.5:1 outline of 19,106 um2 at 54% starting utilization with release 1.1's pin edges and pin order. It is a derivative for a slot of its own, not a drop-in for 1.1 or 3.0.
+- 4.0: commit 32d7c0a, run Y4. Release 1.2's function with nine slices and 72 taps, the shape memory in a fakeram_256x128, in a 1.5:1 outline of 19,106 um2 at 54% starting utilization with release 1.1's pin edges and pin order. Signed off. It is a derivative for a slot of its own, not a drop-in for 1.1 or 3.0. The commits after 32d7c0a add only run records, documents and comments in tools/.
 
 What changed in each release and why, how it was made and what the chip takes are in the [release notes](doc/releases.rst).
 
