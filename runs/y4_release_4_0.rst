@@ -34,3 +34,8 @@ Beside it, in two more clean clones of 32d7c0a:
      - 29 of 29
      - ``256acb7293051c08...``, run S19's
 
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 1407c73, which adds only this record's first text to 32d7c0a's files besides documents and comments, with an empty HOME, on a machine with no other run, passed 37 of 37 steps in 1,177 s (19 min 37 s), against 1,236 s at commit cd5372d (run Y1). An earlier pass at commit adb801c, which overlapped the start of these release runs, took 1,182 s.
