@@ -38,4 +38,4 @@ Beside it, in two more clean clones of 32d7c0a:
 CI
 --
 
-``bash .ci/run`` in a fresh clone of commit 1407c73, which adds only this record's first text to 32d7c0a's files besides documents and comments, with an empty HOME, on a machine with no other run, passed 37 of 37 steps in 1,177 s (19 min 37 s), against 1,236 s at commit cd5372d (run Y1). An earlier pass at commit adb801c, which overlapped the start of these release runs, took 1,182 s.
+``bash .ci/run`` in a fresh clone of commit 1407c73, whose files differ from 32d7c0a's only in documents, run records and comments in tools/, with an empty HOME, on a machine with no other run, passed 37 of 37 steps in 1,177 s (19 min 37 s), against 1,236 s at commit cd5372d (run Y1). An earlier pass at commit adb801c, which overlapped the start of these release runs, took 1,182 s.
