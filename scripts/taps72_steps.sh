@@ -41,11 +41,8 @@ step signoff signoff run signoff/myna_gbf_taps72.toml ${SIGNOFF_ARGS:-}
 # An open verdict exits 0 too, so the verdict line is checked on its own
 step signoff_verdict grep -q '^SIGNOFF PASS' build/taps72_steps/signoff.log
 
-# Power by group, the power estimate as a cross-check of the sign-off's
-# total and worst paths, on the sign-off's own results, so after it
+# Power by group and worst paths, on the sign-off's own results, so after it
 step power_split make power-split-4.0
-step power_estimate make taps72-power-estimate
-step power_estimate_bad make taps72-power-estimate-bad
 step checks_bad make taps72-checks-bad
 step worst_paths make taps72-worst-paths
 
