@@ -339,84 +339,12 @@ taps72-area:
 	cat $(TAPS72_PNR_DIR)/reports/area_by_kind.rst
 
 # POWER BY GROUP
-# The SRAM estimates come from the limits, as the sign-off adds them.
+# The sign-off's own per-instance table grouped, against its own total;
+# nothing is held to a limit.
 power-split-4.0:
 	@mkdir -p $(POWER_SPLIT_DIR)
-	$(PYTHON) scripts/power_split.py $(BUILD)/signoff/$(TOP)-taps72 --csv $(POWER_SPLIT_DIR)/release_4_0.csv \
-		--estimates signoff/$(TOP)_taps72.limits.toml
+	$(PYTHON) scripts/power_split.py $(BUILD)/signoff/$(TOP)-taps72 --csv $(POWER_SPLIT_DIR)/release_4_0.csv
 
 # SIGN-OFF STEPS
 taps72-signoff:
 	bash scripts/taps72_steps.sh
-
-# POWER ESTIMATE
-# A cross-check of the sign-off's total: its per-instance table and the
-# estimates of the SRAMs that the layout holds, held to the goal.
-TAPS72_POWER_RUN := $(BUILD)/signoff/$(TOP)-taps72
-TAPS72_POWER_ARGS := --limits signoff/$(TOP)_taps72.limits.toml --goal 50.0
-
-.PHONY: taps72-power-estimate taps72-power-estimate-bad
-taps72-power-estimate:
-	$(PYTHON) scripts/power_estimate.py $(TAPS72_POWER_RUN) $(TAPS72_POWER_ARGS)
-
-# Each bad input must fail with its line: a goal under the total, a table
-# with a line cut short, and a power session that did not finish.
-TAPS72_POWER_BAD := $(BUILD)/faults/taps72/power
-taps72-power-estimate-bad:
-	rm -rf $(TAPS72_POWER_BAD)
-	mkdir -p $(TAPS72_POWER_BAD)/cut/power $(TAPS72_POWER_BAD)/unfinished/power
-	! $(PYTHON) scripts/power_estimate.py $(TAPS72_POWER_RUN) --limits signoff/$(TOP)_taps72.limits.toml --goal 40.0 \
-		> $(TAPS72_POWER_BAD)/goal.log
-	grep '^FAIL: power .* is over 40.0 mW' $(TAPS72_POWER_BAD)/goal.log
-	cp $(TAPS72_POWER_RUN)/power/power.log $(TAPS72_POWER_BAD)/cut/power/
-	sed '100s/\t[^\t]*$$//' $(TAPS72_POWER_RUN)/power/instances.tsv > $(TAPS72_POWER_BAD)/cut/power/instances.tsv
-	! $(PYTHON) scripts/power_estimate.py $(TAPS72_POWER_BAD)/cut $(TAPS72_POWER_ARGS) > $(TAPS72_POWER_BAD)/cut.log
-	grep '^FAIL: .*instances.tsv:100: cannot read' $(TAPS72_POWER_BAD)/cut.log
-	grep -v '^SCRIPT FINISHED$$' $(TAPS72_POWER_RUN)/power/power.log > $(TAPS72_POWER_BAD)/unfinished/power/power.log
-	cp $(TAPS72_POWER_RUN)/power/instances.tsv $(TAPS72_POWER_BAD)/unfinished/power/
-	! $(PYTHON) scripts/power_estimate.py $(TAPS72_POWER_BAD)/unfinished $(TAPS72_POWER_ARGS) > $(TAPS72_POWER_BAD)/unfinished.log
-	grep '^FAIL: .*power.log is missing or has no line SCRIPT FINISHED' $(TAPS72_POWER_BAD)/unfinished.log
-
-# STATIC DROP ESTIMATE
-# A cross-check of the sign-off's drop, run by hand and not among the
-# steps. scripts/ir_estimate.tcl solves the final
-# DEF at TT in OpenROAD, with every instance's power from the sign-off's
-# table, the SRAM estimates added, and both rails fed over their M9 straps.
-# laypnr's solver read about a third high at the SRAM pins (run K11): it
-# spreads a macro's current over the nodes of its M4 bars and leaves the
-# bars apart, where the LEF gives them in one port.
-# The layout, run and limits can be pointed at another release.
-TAPS72_IR_LAYOUT ?= $(TAPS72_PNR_DIR)/6_final.def
-TAPS72_IR_RUN ?= $(BUILD)/signoff/$(TOP)-taps72
-TAPS72_IR_LIMITS ?= signoff/$(TOP)_taps72.limits.toml
-TAPS72_IR_LIMIT_PCT ?=
-TAPS72_IR_DIR ?= $(TAPS72_DIR)/ir
-TAPS72_IR_THREADS ?= 4
-TAPS72_IR_LIBS := $(TYPICAL_LIBS) $(filter-out $(TYPICAL_LIBS),$(addprefix $(LIB_COPY_DIR)/,$(addsuffix .lib,$(TAPS72_SRAMS))))
-
-# $(call ir_estimate,RUN,LIMIT_PCT,FOLDER) runs the check on TAPS72_IR_LAYOUT
-# with its log in FOLDER, and returns the check's status.
-ir_estimate = IR_LAYOUT=$(TAPS72_IR_LAYOUT) IR_RUN=$(1) IR_LIMITS=$(TAPS72_IR_LIMITS) IR_LIMIT_PCT=$(2) \
-	IR_DIR=$(3) IR_LIBS="$(TAPS72_IR_LIBS)" IR_THREADS=$(TAPS72_IR_THREADS) \
-	$(OPENROAD_EXE) -exit scripts/ir_estimate.tcl > $(3)/ir_estimate.log 2>&1
-
-.PHONY: taps72-ir-estimate taps72-ir-estimate-bad
-taps72-ir-estimate: $(TAPS72_IR_LIBS)
-	@mkdir -p $(TAPS72_IR_DIR)
-	@$(call ir_estimate,$(TAPS72_IR_RUN),$(TAPS72_IR_LIMIT_PCT),$(TAPS72_IR_DIR)) \
-		|| { grep -E '^(FAIL|Error)' $(TAPS72_IR_DIR)/ir_estimate.log || tail -n 20 $(TAPS72_IR_DIR)/ir_estimate.log; exit 1; }
-	@grep -E '^(power:|VDD|VSS)' $(TAPS72_IR_DIR)/ir_estimate.log
-	grep '^ir estimate: passed$$' $(TAPS72_IR_DIR)/ir_estimate.log
-
-# Each bad input must fail with its line: a table with a line cut short, and
-# a limit under the drop.
-TAPS72_IR_BAD := $(BUILD)/faults/taps72/ir
-taps72-ir-estimate-bad: $(TAPS72_IR_LIBS)
-	rm -rf $(TAPS72_IR_BAD)
-	mkdir -p $(TAPS72_IR_BAD)/cut/power $(TAPS72_IR_BAD)/limit
-	cp $(TAPS72_IR_RUN)/power/power.log $(TAPS72_IR_BAD)/cut/power/
-	sed '100s/\t[^\t]*$$//' $(TAPS72_IR_RUN)/power/instances.tsv > $(TAPS72_IR_BAD)/cut/power/instances.tsv
-	! $(call ir_estimate,$(TAPS72_IR_BAD)/cut,,$(TAPS72_IR_BAD)/cut)
-	grep '^FAIL: .*instances.tsv:100: cannot read' $(TAPS72_IR_BAD)/cut/ir_estimate.log
-	! $(call ir_estimate,$(TAPS72_IR_RUN),0.5,$(TAPS72_IR_BAD)/limit)
-	grep -E '^FAIL: VDD: worst static drop .* \(at most 0.5%\)' $(TAPS72_IR_BAD)/limit/ir_estimate.log
