@@ -4,7 +4,6 @@
 import argparse
 import csv
 import json
-import tomllib
 import re
 import sys
 from pathlib import Path
@@ -92,14 +91,6 @@ def read_figures(run):
         return {name: float(figures[name]["value"]) for name in ("power_mw", "macro_power_mw")}
     except (ValueError, KeyError, TypeError) as error:
         fail(f"{path} has no power figures ({error!r})")
-
-
-def read_estimates(path):
-    try:
-        limits = tomllib.loads(path.read_text())
-        return {name: float(mw) for name, mw in limits["power"]["macro_mw"].items()}
-    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
-        fail(f"{path} gives no SRAM estimates ({error!r})")
 
 
 def read_macro_clocks(run):
@@ -253,26 +244,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", type=Path, help="a sign-off run folder, build/signoff/NAME")
     parser.add_argument("--csv", type=Path, help="also write both tables here")
-    parser.add_argument("--estimates", type=Path,
-                        help="limits file whose power.macro_mw gives the SRAM estimates, for a run whose power "
-                             "check stopped before its total (scripts/power_estimate.py)")
     args = parser.parse_args()
 
     instances, groups = read_instances(args.run), read_groups(args.run)
     macros = read_macro_clocks(args.run)
     table = split(instances, groups, macros)
     sram_liberty = sum(table[group][1] for group in SRAM_GROUPS)
-    if args.estimates:
-        estimates = read_estimates(args.estimates)
-        counts = {}
-        for _, cell, _ in instances:
-            counts[cell] = counts.get(cell, 0) + 1
-        estimated = sum(counts.get(cell, 0) * mw for cell, mw in estimates.items())
-        figures = {"power_mw": sum(watts for _, _, watts in instances) * 1e3 + estimated, "macro_power_mw": sram_liberty + estimated}
-        total_name = "estimated total"
-    else:
-        figures = read_figures(args.run)
-        total_name = "sign-off total (power_mw)"
+    figures = read_figures(args.run)
+    total_name = "sign-off total (power_mw)"
     table[ESTIMATES] = [sum(table[group][0] for group in SRAM_GROUPS), figures["macro_power_mw"] - sram_liberty]
     pins = toggles(args.run, instances, groups, macros)
 
