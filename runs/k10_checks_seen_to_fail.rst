@@ -30,3 +30,5 @@ The drop estimate was also seen to fail by hand, with no make rule kept, on a ta
 Both estimates were also run on release 3.0's run S22, where the sign-off's own checks ran: the power estimate gave the sign-off's 43.66 mW, and the drop estimate 1.245% (VDD) and 1.099% (VSS) against the sign-off's 0.897% and 0.847%, at the same SRAM pin. The drop estimate therefore reads about a third high there, and the cause was not found.
 
 Run K11 later found the cause: the solver that the estimate first ran in spread each SRAM's current over its supply bars as separate terminals. Solved in OpenROAD, which keeps the pin as one terminal, the estimate gives 0.885% on release 3.0 against the sign-off's 0.897%.
+
+Retired (2026-12-25): the power and drop estimates named here are retired, with their make rules, bad inputs and steps, because the sign-off's own power and drop checks run on release 4.0 and the project keeps no copy of a check that the sign-off makes (run Y5).

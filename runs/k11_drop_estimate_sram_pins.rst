@@ -61,3 +61,5 @@ Not checked
 - Joining the bars is exact only if the SRAM's internal grid ties them firmly. The abstract gives no internal grid, so the figure can be optimistic at the SRAM pins.
 - Release 4.0 was solved from its layout's ``6_final.def``. That file differs in bytes from the DEF that the sign-off exported, but the two give the same resistor counts.
 - The runs used copies of both layouts in the build folder and were not repeated from a clean clone. The cases that K10 failed by hand were not run again.
+
+Retired (2026-12-25): the power and drop estimates named here are retired, with their make rules, bad inputs and steps, because the sign-off's own power and drop checks run on release 4.0 and the project keeps no copy of a check that the sign-off makes (run Y5).

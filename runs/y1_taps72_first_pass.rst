@@ -160,3 +160,5 @@ Not checked
 - The sign-off's own power and drop checks, so both figures are the project's stand-ins, and both rest on the specification's SRAM estimates and on a zero-delay workload.
 - The SRAMs' timing views are typical only, so paths through them and the SRAM powers are estimates.
 - The flow times ``scan_en`` as free in the functional mode, and the worst hold path is a scan path there; the sign-off holds ``scan_en`` low.
+
+Retired (2026-12-25): the power and drop estimates named here are retired, with their make rules, bad inputs and steps, because the sign-off's own power and drop checks run on release 4.0 and the project keeps no copy of a check that the sign-off makes (run Y5).

@@ -33,3 +33,5 @@ The goals error is expected in a run of three checks: the bench and layout figur
      - 0.859% (6.01 mV), at the same SRAM
 
 The power estimate gives the sign-off's total to the digit, as it did on release 3.0. The drop estimate reads 40% high at the same SRAM pin, as it did on release 3.0 (1.245% against 0.897%). The sign-off feeds VDD over its 15 pin shapes on M9 and VSS over its 16.
+
+Retired (2026-12-25): the power and drop estimates named here are retired, with their make rules, bad inputs and steps, because the sign-off's own power and drop checks run on release 4.0 and the project keeps no copy of a check that the sign-off makes (run Y5).

@@ -618,3 +618,5 @@ Not checked
 
 - The drop estimate is no longer a step. Run after the fix of run K11 (commit aef15dd) on this layout and this run's power table, as a cross-check, it gives 0.866% on VDD and 0.858% on VSS at the same SRAM, against the sign-off's 0.878% and 0.859%.
 - The SRAMs' timing and power rest on typical-only views and the specification's estimates, as in every release.
+
+Retired (2026-12-25): the power and drop estimates named here are retired, with their make rules, bad inputs and steps, because the sign-off's own power and drop checks run on release 4.0 and the project keeps no copy of a check that the sign-off makes (run Y5).
