@@ -435,9 +435,9 @@ Speed grade 2.0 has the ports, pins, edges, budgets, register map and rules of t
    * - ``scan_clk``
      - 100 MHz
      - 100 MHz
-   * - Sample latency (the specification's definition), at the closest input spacing
-     - 25 core cycles
-     - 26 core cycles
+   * - Sample latency (the specification's definition), at the closest input spacing of 8 cycles, and on the locked workload, whose pairs are 9 or 10 cycles apart
+     - 26 and 25 core cycles
+     - 27 and 26 core cycles
    * - Arrival of ``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` at the block's synchronizers
      - within 888.9 ps
      - within 813.8 ps

@@ -617,7 +617,7 @@ Before and after, from release 3.0's run S21 and release 4.0's run Y3:
      - 0.90%
      - 0.88%
 
-Other targets: ``make taps72-src``, ``taps72-synth``, ``taps72-eq-synth``, ``taps72-layout``, ``taps72-eq``, ``taps72-bench``, ``taps72-bench-reset-x``, ``taps72-bench-saturate``, ``taps72-cases-check``, ``taps72-views``, ``taps72-abstract-check``, ``taps72-chip-check``, ``taps72-pin-table``, ``taps72-pin-doc``, ``taps72-clock-report``, ``taps72-vt-mix``, ``taps72-scan-shift``, ``taps72-spare-report``, ``taps72-pictures``, ``taps72-worst-paths``, ``taps72-families``, ``taps72-congestion``, ``taps72-area``, ``taps72-checks-bad``, ``power-split-4.0``, ``taps72-power-estimate``, ``taps72-ir-estimate`` and ``taps72-latency-trace``.
+Other targets: ``make taps72-src``, ``taps72-synth``, ``taps72-eq-synth``, ``taps72-layout``, ``taps72-eq``, ``taps72-bench``, ``taps72-bench-reset-x``, ``taps72-bench-saturate``, ``taps72-cases-check``, ``taps72-views``, ``taps72-abstract-check``, ``taps72-chip-check``, ``taps72-pin-table``, ``taps72-pin-doc``, ``taps72-clock-report``, ``taps72-vt-mix``, ``taps72-scan-shift``, ``taps72-spare-report``, ``taps72-pictures``, ``taps72-worst-paths``, ``taps72-families``, ``taps72-congestion``, ``taps72-area``, ``taps72-checks-bad``, ``power-split-4.0`` and ``taps72-latency-trace``.
 
 What the chip takes
 ~~~~~~~~~~~~~~~~~~~
@@ -632,7 +632,7 @@ Release 4.0's layout from run Y3 (`routed layout <taps72_layout.png>`__): nine c
 Signed off
 ~~~~~~~~~~
 
-Release 4.0 is signed off at full size in both modes by the ``signoff`` command with the specification's limits and the configuration ``signoff/myna_gbf_taps72.toml`` (record rows ``myna_gbf-taps72``): the locked bench on release 4.0's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, power, DRC and LVS, the goals (throughput, latency, regeneration, ``die_area_um2`` at most 19,107 and ``power_mw`` at most 50.0), and the frozen pin order against release 1.1's final DEF. The project's own checks ran in the same steps (``make taps72-signoff``): the base check of release 1.0, the cases against their generator, the equivalence checker's proof of the synthesized and final netlists against the RTL, the crossing table, floorplan and scan rules, clock skew and insertion at SS and FF in both modes with the SRAM pins among the sinks, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the pictures, the pin table and its document, the views, the abstract against the pin table, the chip-side constraints, area by kind, the power split, the power estimate as a cross-check with its bad input, the floorplan check's bad inputs and the worst-path table.
+Release 4.0 is signed off at full size in both modes by the ``signoff`` command with the specification's limits and the configuration ``signoff/myna_gbf_taps72.toml`` (record rows ``myna_gbf-taps72``): the locked bench on release 4.0's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, power, DRC and LVS, the goals (throughput, latency, regeneration, ``die_area_um2`` at most 19,107 and ``power_mw`` at most 50.0), and the frozen pin order against release 1.1's final DEF. The project's own checks ran in the same steps (``make taps72-signoff``): the base check of release 1.0, the cases against their generator, the equivalence checker's proof of the synthesized and final netlists against the RTL, the crossing table, floorplan and scan rules, clock skew and insertion at SS and FF in both modes with the SRAM pins among the sinks, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the pictures, the pin table and its document, the views, the abstract against the pin table, the chip-side constraints, area by kind, the power split of the sign-off's own table, the floorplan check's bad inputs and the worst-path table. Runs Y3 and Y4 also ran a power estimate that rebuilt the sign-off's total, with its bad input. It and the drop estimate stood in while the sign-off's power and drop checks stopped in the first pass (run Y1); both are retired, since the sign-off runs those checks on release 4.0 and the project keeps no copy of a check that the sign-off makes.
 
 Run Y3 (``make taps72-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and all 30 steps passed (`record of run Y3 <../runs/y3_taps72_signoff.rst>`__). Release 4.0 is commit 32d7c0a. Run Y4, ``make taps72-signoff`` from a clean checkout of 32d7c0a with an empty build folder, rebuilt releases 1.0 and 1.1 and release 4.0, whose final DEF equals Y3's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against release 4.0's rows included. All 30 steps passed. In two more clean checkouts of 32d7c0a, ``make compact-signoff`` and ``make grade22-signoff`` signed off releases 3.0 and 2.2 again, each with its release run's final DEF (`record of run Y4 <../runs/y4_release_4_0.rst>`__).
 
@@ -640,7 +640,7 @@ Open, or resting on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Nine slices, 72 taps and 14 SRAMs are a changed requirement of the derivative, and the ``fakeram_256x128``'s 2.0 mW is an estimate scaled from the 256x64's.
-- Latency is 28 core cycles, two over the plan (run B2). At the same 8-cycle pair spacing releases 1.0 to 1.2 give 26, not the 25 that the specification states for the closest spacing.
+- Latency is 28 core cycles, two over the plan (run B2). The latency of every release follows the spacing of a pair's two samples, and the worst is at the closest spacing of 8 cycles: 26 for releases 1.0 to 1.2 and 3.0, 27 for the grades and 28 for release 4.0 (run B3). The specification now states it by spacing in place of the 25 cycles that it gave for the closest spacing, citing a run B1 that has no record.
 - A ``slot_start`` inside a pair costs one more sample and sets ``STATUS.overrun``.
 - The least hold is +9.0 ps at FF, the shift mode's path from ``scan_in[0]``, since the functional scenes no longer repair scan paths.
 - Power is 48.41 mW against the goal of 50.0, 3.2% of margin, and the history SRAMs' read clocks run in 92% of core cycles.

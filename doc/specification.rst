@@ -236,7 +236,7 @@ Sample latency is counted from the newest sample that an output uses, ``x[2m]``.
    * - Total, against 32
      - 22
 
-The RTL takes 25 cycles at the closest input spacing (run B1): its schedule starts in the cycle after the sample is accepted, and the multiplier has a register on its operands for timing. At ``SLICES`` below 8 the sequencer leaves 8 - ``SLICES`` idle cycles between the two passes, because a slice takes its second step only when it has finished its first.
+The RTL's latency follows the spacing of ``x[2m]`` after ``x[2m-1]`` (runs B2 and B3). The schedule of output ``m`` starts in the cycle after ``x[2m-1]`` is accepted and issues one step a cycle, so slice 0's second step issues 16 cycles after ``x[2m-1]`` is captured, whatever the spacing. From that step the output takes 18 cycles, one of them for the register on the multiplier's operands, which is there for timing. The latency is therefore 34 cycles less the spacing: 26 at the closest spacing of 8 cycles, 25 at 9 and 24 at 10. Run B3 measured these by spacing on release 1.2, whose schedule this is, and the worst latency of releases 1.0 and 1.1: 26 on a copy of the workload with pairs moved to 8 cycles, and 25 on the workload itself. The locked workload has no pair closer than 9 cycles, so its figure is 25. Spacings above 10 were not run; by the same count the rule holds while slice 0's second step still waits behind the schedule, up to a spacing of 15, and that was not measured. At ``SLICES`` below 8 the sequencer leaves 8 - ``SLICES`` idle cycles between the two passes, because a slice takes its second step only when it has finished its first.
 
 Coefficients
 ------------
@@ -565,7 +565,7 @@ Pipeline and latency
 - Cascade adder: carry-select halves, as the accumulators.
 - Rounding: the bias ``2^(s-1)`` is decoded from the shift when the tag is taken, into a register, so that the rounding adder starts from registers. The shift and the valid flag of the tag go on with the rounded sum, so that the next output's tag may replace the tag in the cycle after the sum.
 
-The multiplier stage adds one cycle: the grade's latency is 26 core cycles at the closest input spacing (release 1.1: 25), against 32. The throughput is unchanged: 8 cycles between accepted samples, one output for every two samples.
+The multiplier stage adds one cycle at every spacing: the grade's latency is 35 core cycles less the spacing of ``x[2m]`` after ``x[2m-1]``, 27 at the closest spacing of 8 cycles (release 1.1: 26) and 26 on the locked workload, whose pairs are 9 or 10 cycles apart (release 1.1: 25), against 32 (run B3). The throughput is unchanged: 8 cycles between accepted samples, one output for every two samples.
 
 Size, floorplan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,7 +630,7 @@ Groups 001 and 012 lie beside the flop and group 023 beside the decode. The ECO 
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1's function at 1.125 GHz with less power, as a new layout in release 1.1's outline, pins and pin order. Function, register map, interface, latency (25 core cycles), throughput (9.155 core cycles a sample) and every limit of release 1.1 stand. The RTL is release 1.1's with the changes below, kept as a patch (``lowpower/rtl.patch``), so that ``rtl/`` stays that of the releases before it, and the layout scripts are release 1.1's with ``lowpower/flow.patch``.
+Release 1.2 is release 1.1's function at 1.125 GHz with less power, as a new layout in release 1.1's outline, pins and pin order. Function, register map, interface, latency (25 core cycles on the locked workload, 26 at the closest spacing of 8 cycles), throughput (9.155 core cycles a sample) and every limit of release 1.1 stand. The RTL is release 1.1's with the changes below, kept as a patch (``lowpower/rtl.patch``), so that ``rtl/`` stays that of the releases before it, and the layout scripts are release 1.1's with ``lowpower/flow.patch``.
 
 The chip carries four instances, so the block's power counts four times. In release 1.1 the kit's SRAM Liberty charges about 1.35 pJ on each edge of each SRAM clock pin, whatever ``ce_in`` does, and every SRAM clock pin toggles in nearly every cycle of its domain. SRAM clock pins that stop are what saves power.
 
@@ -722,7 +722,7 @@ On the locked workload at TT, run S15 gives 43.4 mW against release 1.1's 76.6 m
 Release 2.2
 -----------
 
-Release 2.2 is release 2.1's function at the grade's 1.2288 GHz (813.8 ps) with release 1.2's power changes, as a new layout in release 1.1's outline, pins and pin order. Function (rounding at shift 31 included), register map, interface, latency (26 core cycles), throughput (9.155 core cycles a sample) and every limit of release 2.1 stand. The RTL is release 2.1's with ``grade22/rtl.patch``, which carries release 1.2's SRAM clock gates, coefficient register, tap gates and group gates into the grade's slice, so that ``rtl/`` and the earlier releases' patches stay as they are. The layout scripts are release 1.1's with ``grade22/flow.patch``.
+Release 2.2 is release 2.1's function at the grade's 1.2288 GHz (813.8 ps) with release 1.2's power changes, as a new layout in release 1.1's outline, pins and pin order. Function (rounding at shift 31 included), register map, interface, latency (26 core cycles on the locked workload, 27 at the closest spacing of 8 cycles), throughput (9.155 core cycles a sample) and every limit of release 2.1 stand. The RTL is release 2.1's with ``grade22/rtl.patch``, which carries release 1.2's SRAM clock gates, coefficient register, tap gates and group gates into the grade's slice, so that ``rtl/`` and the earlier releases' patches stay as they are. The layout scripts are release 1.1's with ``grade22/flow.patch``.
 
 RTL
 ~~~
@@ -836,7 +836,7 @@ The history SRAMs' read clocks still run in 82% of core cycles (1.642 toggles a 
 Release 3.0
 -----------
 
-Release 3.0 is release 1.2's function, power and clock (1.125 GHz) in the compact slot of the radio unit's next ASIC, which gives each of its four receive chains at most 13,500 um2 for this block, against release 1.1's 15,449 um2. It is a derivative for a new slot, not a drop-in for release 1.1: its outline, pin positions and abstract are new, and every pin keeps release 1.1's edge and its order along that edge, so that the chip's bus routes keep theirs. Function, register map, interface, latency (25 core cycles), throughput (9.155 core cycles a sample), power goal (at most 50.0 mW) and every other limit of release 1.2 stand. The RTL, the bench patch with ``coef_reg``, the cases and the constraints are release 1.2's, unchanged. The layout scripts are release 1.1's with ``compact/flow.patch``, which carries release 1.2's SRAM gate placement, kept port buffers and spare cells.
+Release 3.0 is release 1.2's function, power and clock (1.125 GHz) in the compact slot of the radio unit's next ASIC, which gives each of its four receive chains at most 13,500 um2 for this block, against release 1.1's 15,449 um2. It is a derivative for a new slot, not a drop-in for release 1.1: its outline, pin positions and abstract are new, and every pin keeps release 1.1's edge and its order along that edge, so that the chip's bus routes keep theirs. Function, register map, interface, latency (25 core cycles on the locked workload, 26 at the closest spacing of 8 cycles), throughput (9.155 core cycles a sample), power goal (at most 50.0 mW) and every other limit of release 1.2 stand. The RTL, the bench patch with ``coef_reg``, the cases and the constraints are release 1.2's, unchanged. The layout scripts are release 1.1's with ``compact/flow.patch``, which carries release 1.2's SRAM gate placement, kept port buffers and spare cells.
 
 Changed outline requirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1146,7 +1146,7 @@ The three extra cycles are all in the wait:
 - One comes from the spacing. Release 4.0's worst outputs have ``x[2m]`` 8 cycles after ``x[2m-1]``, and release 1.2's workload has no pair closer than 9. On a copy of release 1.2's workload with 552 of its 2,212 pairs moved to 8 cycles, release 1.2 gives 26 (run B2), and so does release 1.0.
 - The cascade over nine slices adds nothing, because slice 1's sum is registered in the cycle in which slice 0 accumulates its last product, as in release 1.2.
 
-The sequencer issues its 18 steps in 18 consecutive cycles with no cycle lost to a slice that is not ready, and the coefficient of the last product is registered a cycle ahead of its operand. We found no cycle that the RTL spends against its specification: the order of the steps and the wait of step 17 are those of section Schedule above. The latency follows the pair spacing, and release 4.0's workload gives 28, 27 and 26 at spacings of 8, 9 and 10 cycles (mean 27.05, against 24.84 for release 1.2). Note that the 25 cycles that section Throughput and latency gives for the closest input spacing hold for releases 1.0 to 1.2 only at spacings of 9 or more, and 8 gives 26.
+The sequencer issues its 18 steps in 18 consecutive cycles with no cycle lost to a slice that is not ready, and the coefficient of the last product is registered a cycle ahead of its operand. We found no cycle that the RTL spends against its specification: the order of the steps and the wait of step 17 are those of section Schedule above. The latency follows the pair spacing, and release 4.0's workload gives 28, 27 and 26 at spacings of 8, 9 and 10 cycles (mean 27.05, against 24.84 for release 1.2). Section Throughput and latency gives the same count for eight slices: release 1.2 takes 26, 25 and 24 cycles at spacings of 8, 9 and 10, and releases 1.0 and 1.1 have the same worst latency at 8 and at 9 (run B3).
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and is made as a change to ``taps72/rtl.patch`` with its run.
 

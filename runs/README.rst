@@ -639,6 +639,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 7,086.1
      - final DEF equal to Y3's; releases 3.0 and 2.2 with the final DEFs of S22 and S19
+   * - B3
+     - 00d5fa9, 2649eb1
+     - benches with wave files: sample latency by input spacing on releases 1.0 to 2.2 and 4.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 34, 35 and 36 cycles less the spacing (eight slices, the grades, nine slices): worst 26, 27 and 28 at 8 cycles
 
 Records:
 
@@ -704,3 +714,4 @@ Records:
 - Y2, the sign-off's power and drop on run Y1's layout with the corrected limits: ``y2_taps72_power_drop.rst``
 - Y3, release 4.0 signed off, with the scan-enable comparison, the clock report, power by group, the hand-off checks and the worst-path table: ``y3_taps72_signoff.rst``
 - Y4, the release run of release 4.0, with releases 3.0 and 2.2 beside it: ``y4_release_4_0.rst``
+- B3, the sample latency of every release by input spacing, which corrects the specification's statement for the closest spacing: ``b3_latency_by_spacing.rst``

@@ -93,3 +93,5 @@ Not checked:
 - One output of each run is traced. The first output at 28 in release 4.0's workload (cycle 2079) reads its coefficients from the SRAM and not from the coefficient register, and takes the same steps.
 - The other bench runs, pairs abandoned at a ``slot_start`` or by the 48-cycle rule, the first outputs after a core reset, releases 1.1, 2.0 to 3.0 and any netlist were not traced.
 - The moved copy of release 1.2's workload is made in the build folder and is not kept as a case.
+
+Corrected (2026-12-25): the specification's sentence in section Throughput and latency now gives the latency at each input spacing from run B3, and no longer cites run B1; the interface specification's figures for releases 1.1 and 2.0 were corrected with it.

@@ -28,7 +28,7 @@ Each column is the release run from a clean checkout named in its heading. Runs 
 | Skew, clk_core to divided sinks | at most 80 ps | 44.7 ps (clk_div4, SS, shift) | 40.1 ps (clk_div4, FF, func) | 40.1 ps (clk_div4, FF, func) | 51.8 ps (clk_div4, FF, func) | 27.7 ps (clk_div4, SS, shift) | 42.4 ps (clk_div4, FF, func) | 40.0 ps (clk_div2, SS, func) |
 | Insertion, core and divided (SS) | 350 ps, 420 ps | 277.2 ps, 278.8 ps | 263.9 ps, 278.4 ps | 263.9 ps, 278.4 ps | 310.8 ps, 329.9 ps | 283.6 ps, 282.0 ps | 278.6 ps, 306.6 ps | 254.9 ps, 276.7 ps |
 | Throughput | at most 9.16 core cycles a sample | 9.155 | 9.155 | 9.155 | 9.155 | 9.155 | 9.155 | 9.155 |
-| Sample latency | at most 32 core cycles | 25 | 26 | 26 | 25 | 26 | 25 | 28 |
+| Sample latency, locked workload (closest spacing of 8 cycles, run B3) | at most 32 core cycles | 25 (26) | 26 (27) | 26 (27) | 25 (26) | 26 (27) | 25 (26, release 1.2's RTL) | 28 (28) |
 | Regeneration | at most 1,024 clk_div2 cycles | 329 (upper bound by polling) | 329 | 329 | 329 | 329 | 329 | 364 |
 | Static IR drop | at most 3% per rail | 2.37% | 2.52% (upper bound) | 2.52% (upper bound) | 0.88% | 0.87% (upper bound) | 0.90% | 0.88% |
 | Power at TT, workload run | | 76.6 mW | 84.0 mW (upper bound) | 84.0 mW (upper bound) | 43.4 mW (goal 50.0) | 47.0 mW (goal 50.0, upper bound) | 43.7 mW (goal 50.0) | 48.4 mW (goal 50.0) |
@@ -52,7 +52,6 @@ Paths through the SRAMs rest on their typical-only timing views, and power and d
 - 1.2: commit 05607df, run S16. Release 1.1's function at 43.4 mW in place of 76.6 mW, with SRAM clock gates and coefficient registers, as a new layout in 1.1's outline and pins. Signed off.
 - 2.2: commit 01f8654, run S19. Release 2.1's function at 47.0 mW in place of 84.0 mW, with release 1.2's SRAM clock gates and coefficient registers in the grade's slice, as a new layout at 1.2288 GHz in 1.1's outline and pins. Signed off, the current speed grade.
 - 3.0: commit 511b967, run S22. Release 1.2's function, power and clock in the chip's compact slot: a new 1.5:1 outline of 13,490 um2 in place of 15,449, with release 1.1's pin edges and pin order, new pin positions and a new abstract. Signed off. It is a derivative for a new slot, not a drop-in for 1.1.
-
 - 4.0: commit 32d7c0a, run Y4. Release 1.2's function with nine slices and 72 taps, the shape memory in a fakeram_256x128, in a 1.5:1 outline of 19,106 um2 at 54% starting utilization with release 1.1's pin edges and pin order. Signed off. It is a derivative for a slot of its own, not a drop-in for 1.1 or 3.0. The commits after 32d7c0a add only run records, documents and comments in tools/.
 
 What changed in each release and why, how it was made and what the chip takes are in the [release notes](doc/releases.rst).
@@ -87,9 +86,9 @@ What changed in each release and why, how it was made and what the chip takes ar
 - 3.0: the route stage's global route left one track over the adjusted capacity on one gcell edge that still had free tracks, and detailed routing went ahead and ended with no violation (run V1). By the tracks that exist there was no overflow.
 - 3.0: power (43.7 mW) and drop (0.90%) rest on the same estimates as release 1.2's, and the history SRAMs' read clocks still run in 82% of cycles. Release 1.2's items on the coefficient register case and its clear rules stand, since the RTL is the same.
 - 3.0: the congestion map is OpenROAD's global route on the stage's DEF, not the route stage's own, whose overflow is read from the probe (tools, section Release 3.0).
-- 4.0: run Y1's sign-off stopped at power and drop because the locked limits named an estimate for the fakeram_256x64, which release 4.0 does not hold. The limits were corrected, and Y1's three 'tool:' rows, which blamed the sign-off, were withdrawn. Power is 48.4 mW against the goal of 50.0, a margin of 3.2% (run Y3). The project's drop estimate read 40% high at the SRAM pins until run K11 found why, and now stays only as a cross-check (0.866% against the sign-off's 0.878% in Y3).
+- 4.0: run Y1's sign-off stopped at power and drop because the locked limits named an estimate for the fakeram_256x64, which release 4.0 does not hold. The limits were corrected, and Y1's three 'tool:' rows, which blamed the sign-off, were withdrawn. Power is 48.4 mW against the goal of 50.0, a margin of 3.2% (run Y3). The project's power and drop estimates, which stood in for those checks, are retired, since the sign-off runs them and the project keeps no copy of a sign-off check.
 - 4.0: nine slices, 72 taps and 14 SRAMs are a changed requirement of the derivative (the requirements plan eight slices and 13 SRAMs, and accept 6 to 9 slices). The 256x128's 2.0 mW is an estimate scaled from the 256x64's.
-- 4.0: a `slot_start` that falls inside a pair costs one more sample under the pair rule and sets `overrun`; the nine-slice workload's slot starts were moved to fall between pairs (specification, section Release 4.0). Latency is 28 core cycles, two over the plan, and the trace of run B2 puts the cycles down to the ninth slice's two steps and the 8-cycle pair spacing, with no fault in the RTL. At that spacing releases 1.0 to 1.2 give 26, not the 25 that the specification states for the closest spacing.
+- 4.0: a `slot_start` that falls inside a pair costs one more sample under the pair rule and sets `overrun`; the nine-slice workload's slot starts were moved to fall between pairs (specification, section Release 4.0). Latency is 28 core cycles, two over the plan, and the trace of run B2 puts the cycles down to the ninth slice's two steps and the 8-cycle pair spacing, with no fault in the RTL. At that spacing releases 1.0 to 1.2 and 3.0 give 26 and the grades 27 (run B3). The specification gave 25 for the closest spacing, citing a run B1 that has no record, and now gives the latency by spacing.
 - 4.0: the history SRAMs' read clocks run in 92% of core cycles, and half of the power is the specification's SRAM estimates.
 - 4.0: the layout's functional scenes hold `scan_en` low, as the sign-off does, and only the shift scenes see the scan paths (specification, section Release 4.0). The least hold is now +9.0 ps, the shift mode's path from `scan_in[0]` to the head of chain 0, against Y1's +12.2 ps, within the 4 to 6 ps that the chip's flat timing can take away.
 - 4.0: four mutants survive, release 1.2's, and the bench's own further draws left survivors that are argued unobservable, one of them by reasoning on the RTL only (Testbench, section Release 4.0 runs).
