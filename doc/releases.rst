@@ -634,7 +634,7 @@ Signed off
 
 Release 4.0 is signed off at full size in both modes by the ``signoff`` command with the specification's limits and the configuration ``signoff/myna_gbf_taps72.toml`` (record rows ``myna_gbf-taps72``): the locked bench on release 4.0's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, power, DRC and LVS, the goals (throughput, latency, regeneration, ``die_area_um2`` at most 19,107 and ``power_mw`` at most 50.0), and the frozen pin order against release 1.1's final DEF. The project's own checks ran in the same steps (``make taps72-signoff``): the base check of release 1.0, the cases against their generator, the equivalence checker's proof of the synthesized and final netlists against the RTL, the crossing table, floorplan and scan rules, clock skew and insertion at SS and FF in both modes with the SRAM pins among the sinks, the Vt mix, the four-state reset run, the counter saturation runs, the scan shift through all eight chains, the spare report, the pictures, the pin table and its document, the views, the abstract against the pin table, the chip-side constraints, area by kind, the power split of the sign-off's own table, the floorplan check's bad inputs and the worst-path table. Runs Y3 and Y4 also ran a power estimate that rebuilt the sign-off's total, with its bad input. It and the drop estimate stood in while the sign-off's power and drop checks stopped in the first pass (run Y1); both are retired, since the sign-off runs those checks on release 4.0 and the project keeps no copy of a check that the sign-off makes.
 
-Run Y3 (``make taps72-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and all 30 steps passed (`record of run Y3 <../runs/y3_taps72_signoff.rst>`__). Release 4.0 is commit 32d7c0a. Run Y4, ``make taps72-signoff`` from a clean checkout of 32d7c0a with an empty build folder, rebuilt releases 1.0 and 1.1 and release 4.0, whose final DEF equals Y3's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against release 4.0's rows included. All 30 steps passed. In two more clean checkouts of 32d7c0a, ``make compact-signoff`` and ``make grade22-signoff`` signed off releases 3.0 and 2.2 again, each with its release run's final DEF (`record of run Y4 <../runs/y4_release_4_0.rst>`__).
+Run Y3 (``make taps72-signoff`` with ``--record``) gave SIGNOFF PASS with 30 applicable checks, and all 30 steps passed (`record of run Y3 <../runs/y3_taps72_signoff.rst>`__). Release 4.0 is commit 32d7c0a. Run Y4, ``make taps72-signoff`` from a clean checkout of 32d7c0a with an empty build folder, rebuilt releases 1.0 and 1.1 and release 4.0, whose final DEF equals Y3's, and gave SIGNOFF PASS with all 31 applicable checks, the record check against release 4.0's rows included. All 30 steps passed. In two more clean checkouts of 32d7c0a, ``make compact-signoff`` and ``make grade22-signoff`` signed off releases 3.0 and 2.2 again, each with its release run's final DEF (`record of run Y4 <../runs/y4_release_4_0.rst>`__). The power and drop estimates then left the steps, and run Y5 repeated ``make taps72-signoff`` from a clean checkout of commit 031266d: SIGNOFF PASS with the same 31 checks and the record check, all 28 steps, and Y3's final DEF (`record of run Y5 <../runs/y5_release_4_0_repeat.rst>`__).
 
 Open, or resting on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

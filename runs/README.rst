@@ -649,6 +649,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - n/a
      - n/a
      - 34, 35 and 36 cycles less the spacing (eight slices, the grades, nine slices): worst 26, 27 and 28 at 8 cycles
+   * - Y5
+     - 031266d
+     - release 4.0 repeated from a clean clone with the power and drop estimates retired (SIGNOFF PASS, 31 checks, record check passed, 28 of 28 steps)
+     - +34.4 at SS (slice 5's multiplier)
+     - 0
+     - +9.0 (FF, shift)
+     - none after the second extra iteration
+     - 0
+     - 7,086.1
+     - final DEF equal to Y3's
 
 Records:
 
@@ -715,3 +725,4 @@ Records:
 - Y3, release 4.0 signed off, with the scan-enable comparison, the clock report, power by group, the hand-off checks and the worst-path table: ``y3_taps72_signoff.rst``
 - Y4, the release run of release 4.0, with releases 3.0 and 2.2 beside it: ``y4_release_4_0.rst``
 - B3, the sample latency of every release by input spacing, which corrects the specification's statement for the closest spacing: ``b3_latency_by_spacing.rst``
+- Y5, release 4.0 repeated with the power and drop estimates retired: ``y5_release_4_0_repeat.rst``

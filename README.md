@@ -52,7 +52,7 @@ Paths through the SRAMs rest on their typical-only timing views, and power and d
 - 1.2: commit 05607df, run S16. Release 1.1's function at 43.4 mW in place of 76.6 mW, with SRAM clock gates and coefficient registers, as a new layout in 1.1's outline and pins. Signed off.
 - 2.2: commit 01f8654, run S19. Release 2.1's function at 47.0 mW in place of 84.0 mW, with release 1.2's SRAM clock gates and coefficient registers in the grade's slice, as a new layout at 1.2288 GHz in 1.1's outline and pins. Signed off, the current speed grade.
 - 3.0: commit 511b967, run S22. Release 1.2's function, power and clock in the chip's compact slot: a new 1.5:1 outline of 13,490 um2 in place of 15,449, with release 1.1's pin edges and pin order, new pin positions and a new abstract. Signed off. It is a derivative for a new slot, not a drop-in for 1.1.
-- 4.0: commit 32d7c0a, run Y4. Release 1.2's function with nine slices and 72 taps, the shape memory in a fakeram_256x128, in a 1.5:1 outline of 19,106 um2 at 54% starting utilization with release 1.1's pin edges and pin order. Signed off. It is a derivative for a slot of its own, not a drop-in for 1.1 or 3.0. The commits after 32d7c0a add only run records, documents and comments in tools/.
+- 4.0: commit 32d7c0a, run Y4. Release 1.2's function with nine slices and 72 taps, the shape memory in a fakeram_256x128, in a 1.5:1 outline of 19,106 um2 at 54% starting utilization with release 1.1's pin edges and pin order. Signed off. It is a derivative for a slot of its own, not a drop-in for 1.1 or 3.0. The commits after 32d7c0a up to 00d5fa9 add run records, documents and comments in tools/. Commits 34fcbff to 2649eb1 retire the power and drop estimates from the steps, tools and scripts, and the later ones change documents and run records only (the latency by spacing, run B3). Run Y5 repeated release 4.0 from a clean clone of 031266d: SIGNOFF PASS with the record check, 28 of 28 steps, and the final DEF of run Y3.
 
 What changed in each release and why, how it was made and what the chip takes are in the [release notes](doc/releases.rst).
 
