@@ -20,3 +20,8 @@ Run Y5 ran ``make taps72-signoff`` from a clean clone of commit 031266d with an 
 - The power split gives 48.406 mW in its groups, equal to the sign-off's ``power_mw``.
 
 Not run: releases 3.0 and 2.2 use neither estimate, so their release runs were not repeated. The sign-off's other figures were compared with Y3's only by its record check.
+
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit 031266d, with an empty HOME, on a machine with no other run, after run Y5 ended, passed 37 of 37 steps in 1,189 s (19 min 49 s), against 1,177 s at commit 1407c73 (run Y4). CI never ran either estimate, so its steps are the same.

@@ -101,7 +101,7 @@ CI runs `bash .ci/run`, which calls the test command:
 
     make test
 
-CI runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the RTL of releases 1.1, 1.2 (which is release 3.0's) and 4.0, and takes releases 1.0, 3.0 and 4.0 through synthesis, floorplan and placement with the floorplan check and the early sign-off. It also runs the model's unit checks, checks the committed cases and release 4.0's nine-slice cases against their generator, runs release 2.2's four-state reset run, proves release 1.0's placed netlist equal to its RTL, flushes every scan chain, checks the crossing tables of releases 1.1 and 2.2, plays the rounding and coefficient register cases and the unit comparisons with their bad inputs, and checks release 3.0's pin table by edge against its generator. Speed grade 2.0's bench and layout through placement, release 2.1's bench, release 1.2's layout through placement and release 2.2's bench and layout through placement are left to their release runs (`make grade-signoff`, `make grade21-signoff`, `make lowpower-signoff`, `make grade22-signoff`), since later releases only read their patches and change none of their inputs; release 2.2's made room for release 4.0's. It ends with a line `N passed, M failed`. CI passed 37 of 37 steps in 1,177 s on a machine with no other run (commit 1407c73, run Y4's record).
+CI runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the RTL of releases 1.1, 1.2 (which is release 3.0's) and 4.0, and takes releases 1.0, 3.0 and 4.0 through synthesis, floorplan and placement with the floorplan check and the early sign-off. It also runs the model's unit checks, checks the committed cases and release 4.0's nine-slice cases against their generator, runs release 2.2's four-state reset run, proves release 1.0's placed netlist equal to its RTL, flushes every scan chain, checks the crossing tables of releases 1.1 and 2.2, plays the rounding and coefficient register cases and the unit comparisons with their bad inputs, and checks release 3.0's pin table by edge against its generator. Speed grade 2.0's bench and layout through placement, release 2.1's bench, release 1.2's layout through placement and release 2.2's bench and layout through placement are left to their release runs (`make grade-signoff`, `make grade21-signoff`, `make lowpower-signoff`, `make grade22-signoff`), since later releases only read their patches and change none of their inputs; release 2.2's made room for release 4.0's. It ends with a line `N passed, M failed`. CI passed 37 of 37 steps in 1,189 s on a machine with no other run (commit 031266d, run Y5's record; 1,177 s at commit 1407c73, run Y4).
 
 Each release is signed off from a clean checkout to GDS by one target, which rebuilds the releases that it rests on, runs the project's own checks and the sign-off command, and writes the worst-path table. The targets read the repository's history for their base checks.
 
