@@ -1,4 +1,6 @@
-# RELEASE 3.0 (THE COMPACT OUTLINE)
+# RELEASES 3.0 AND 3.1 (THE COMPACT OUTLINE)
+# Release 3.1 is release 3.0 with the reset and regeneration mend, which
+# comes with release 1.3's patches. Release 3.0 itself builds at commit 511b967.
 # Release 1.2's function, power and clock in the chip's new slot: a 1.5:1
 # outline of at most 13,500 um2, long west to east, with release 1.1's pin
 # edges and pin order. The RTL, bench patch, cases and constraints are

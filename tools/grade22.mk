@@ -1,4 +1,6 @@
-# RELEASE 2.2 (THE SPEED GRADE AT LOW POWER)
+# RELEASES 2.2 AND 2.3 (THE SPEED GRADE AT LOW POWER)
+# Release 2.3 is release 2.2 with the reset and regeneration mend. Release
+# 2.2 itself builds at commit 01f8654.
 # Release 2.1's function with release 1.2's clock gates and coefficient
 # registers, as a new layout at 813.8 ps in release 1.1's outline and pins.
 # rtl/, tb/, flow/ and the earlier releases' patches stay as they are: the
@@ -8,7 +10,8 @@ GRADE22_DIR ?= $(BUILD)/grade22
 GRADE22_SRC := $(GRADE22_DIR)/src
 GRADE22_RTL_PATCH := grade22/rtl.patch
 GRADE22_CASE_PATCH := grade22/cases_tb.patch
-GRADE22_PATCHES := $(GRADE_RTL_PATCHES) $(GRADE21_RTL_PATCH) $(GRADE22_RTL_PATCH) $(GRADE22_CASE_PATCH)
+GRADE22_PATCHES := $(GRADE_RTL_PATCHES) $(GRADE21_RTL_PATCH) $(GRADE22_RTL_PATCH) $(GRADE22_CASE_PATCH) \
+	$(MEND_PATCHES)
 GRADE22_FLOW_PATCH := grade22/flow.patch
 GRADE22_PIN_TABLE := grade22/frozen_pins.tcl
 # The grade's constraints, with scan_en timed from the start of the cycle in

@@ -1,4 +1,6 @@
-# RELEASE 1.2 (POWER RECOVERY AT 1.125 GHZ)
+# RELEASES 1.2 AND 1.3 (POWER RECOVERY AT 1.125 GHZ)
+# Release 1.3 is release 1.2 with the reset and regeneration mend. Release
+# 1.2 itself builds at commit 05607df.
 # Release 1.1's function with clock gates on the SRAM clock pins, the slices'
 # coefficient registers and gated register groups, as a new layout at
 # 1.125 GHz in release 1.1's floorplan, constraints, outline and pins.
@@ -8,7 +10,7 @@ LOWPOWER_DIR ?= $(BUILD)/lowpower
 LOWPOWER_SRC := $(LOWPOWER_DIR)/src
 LOWPOWER_RTL_PATCH := lowpower/rtl.patch
 LOWPOWER_CASE_PATCH := lowpower/coef_reg_tb.patch
-LOWPOWER_PATCHES := $(ECO_PATCHES) $(LOWPOWER_RTL_PATCH) $(wildcard $(LOWPOWER_CASE_PATCH))
+LOWPOWER_PATCHES := $(ECO_PATCHES) $(LOWPOWER_RTL_PATCH) $(wildcard $(LOWPOWER_CASE_PATCH)) $(MEND_PATCHES)
 LOWPOWER_FLOW_PATCH := lowpower/flow.patch
 LOWPOWER_DESIGN_JSON := $(LOWPOWER_SRC)/design.json
 LOWPOWER_SYNTH_DIR := $(LOWPOWER_DIR)/synth

@@ -1,4 +1,6 @@
-# RELEASE 4.0 (NINE SLICES, 72 TAPS)
+# RELEASES 4.0 AND 4.1 (NINE SLICES, 72 TAPS)
+# Release 4.1 is release 4.0 with the reset and regeneration mend, which
+# comes with release 1.3's patches. Release 4.0 itself builds at commit 32d7c0a.
 # Release 1.2's function with nine slices and the shape memory in a
 # fakeram_256x128, in a 1.5:1 outline of its own at 54% starting utilization,
 # with release 1.1's pin edges and pin order. The RTL and bench are release
