@@ -8,6 +8,9 @@ SIGNOFF ?= signoff
 # configuration still judges the flow's own placement in CI.
 CONFIG := signoff/myna_gbf_eco.toml
 CONFIG_BASE := signoff/myna_gbf.toml
+# The reset and regeneration mend of releases 1.3, 2.3, 3.1 and 4.1, and its
+# tests, go on top of each of those releases' RTL patches.
+MEND_PATCHES := mend/rtl.patch $(wildcard mend/tb.patch)
 
 .PHONY: all model cases cases-check test ci ci-early signoff signoff-function clean
 
