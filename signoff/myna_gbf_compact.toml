@@ -1,5 +1,6 @@
 include = "signoff/myna_gbf.limits.toml"
-# Release 3.0: release 1.2's function, power and clock in the compact
+# Release 3.1: release 3.0 with the reset and regeneration mend, that is
+# release 1.3's function, power and clock in the compact
 # outline of the chip's new slot, a variant of the level with its own open
 # items and record
 name = "myna_gbf-$variant"
@@ -34,7 +35,7 @@ max = 50.0
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["pin_order"]
-reason = "release 3.0 is a derivative for a new slot of the chip: its outline, pin positions and abstract are new, and the chip's bus routes keep release 1.1's edges and the order of the pins along each edge"
+reason = "release 3.1 is a derivative for a new slot of the chip: its outline, pin positions and abstract are new, and the chip's bus routes keep release 1.1's edges and the order of the pins along each edge"
 
 # MODES
 

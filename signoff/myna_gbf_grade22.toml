@@ -1,6 +1,7 @@
 include = "signoff/myna_gbf.limits.toml"
-# Release 2.2: the speed grade at low power, a new layout of release 2.1's
-# function, a variant of the level with its own open items and record
+# Release 2.3: release 2.2 with the reset and regeneration mend, the speed
+# grade at low power, a new layout of release 2.1's function, a variant of
+# the level with its own open items and record
 name = "myna_gbf-$variant"
 design = "build/grade22/src/design.json"
 patience = 3
@@ -15,14 +16,14 @@ gds = "build/grade22/pnr/6_final.gds"
 
 # SPEED GRADE
 # clk_core at 1.2288 GHz. The locked limits are upper bounds on the period,
-# and this goal holds release 2.2 to the grade's.
+# and this goal holds release 2.3 to the grade's.
 [[goal]]
 figure = "period_clk_core_ns"
 max = 0.8138
 
 # POWER RECOVERY
 # The chip carries four instances. Release 2.1 draws 84.0 mW on the locked
-# workload at 1.2288 GHz, and release 2.2 is held to release 1.2's 50.0.
+# workload at 1.2288 GHz, and release 2.3 is held to release 1.2's 50.0.
 [[goal]]
 figure = "power_mw"
 max = 50.0
@@ -31,7 +32,7 @@ max = 50.0
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 2.2 replaces release 1.1 in the same slot of the chip, so its outline, pin shapes and pin order are those of release 1.1; its cells and macros are placed anew"
+reason = "release 2.3 replaces release 1.1 in the same slot of the chip, so its outline, pin shapes and pin order are those of release 1.1; its cells and macros are placed anew"
 
 # MODES
 

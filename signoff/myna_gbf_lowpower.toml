@@ -1,6 +1,7 @@
 include = "signoff/myna_gbf.limits.toml"
-# Release 1.2: a new layout of release 1.1's function at lower power, a
-# variant of the level with its own open items and record
+# Release 1.3: release 1.2 with the reset and regeneration mend, a new
+# layout of release 1.1's function at lower power, a variant of the level
+# with its own open items and record
 name = "myna_gbf-$variant"
 design = "build/lowpower/src/design.json"
 patience = 3
@@ -15,7 +16,7 @@ gds = "build/lowpower/pnr/6_final.gds"
 
 # POWER RECOVERY
 # The chip carries four instances. Release 1.1 draws 76.6 mW on the locked
-# workload at 1.125 GHz, and release 1.2 is held to at most 50.0.
+# workload at 1.125 GHz, and release 1.3 is held to at most 50.0.
 [[goal]]
 figure = "power_mw"
 max = 50.0
@@ -24,7 +25,7 @@ max = 50.0
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.2 replaces release 1.1 in the same slot of the chip, so its outline, pin shapes and pin order are those of release 1.1; its cells are placed anew"
+reason = "release 1.3 replaces releases 1.1 and 1.2 in the same slot of the chip, so its outline, pin shapes and pin order are those of release 1.1; its cells are placed anew"
 
 # MODES
 
