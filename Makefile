@@ -27,6 +27,7 @@ include tools/coef_case.mk
 include tools/grade22.mk
 include tools/compact.mk
 include tools/taps72.mk
+include tools/mend.mk
 
 # MODEL AND CASES
 
