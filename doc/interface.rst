@@ -188,7 +188,7 @@ The slave serves one transaction at a time.
 - Bytes are written as ``s_axi_wstrb`` selects. ``DIRECT_WR`` and ``SHAPE_CMD`` act only on a write with all four strobes set, and ignore any other write.
 - Reads of unmapped addresses and of the write-only registers return 0, and writes to them or to read-only fields are ignored. Bits outside a field read as 0. The low two address bits are ignored.
 - Any write to ``DROP_COUNT``, ``SKIP_COUNT`` or ``REGEN_COUNT`` clears it, whatever the strobes. ``WEIGHT`` registers read back zero-extended.
-- While the clk_div2 domain is in reset all ready and valid outputs are low. A transaction offered in the first clk_div2 cycle after the reset ends is accepted.
+- While the clk_div2 domain is in reset all ready and valid outputs are low, whatever the order in which ``rst_core_n`` and ``rst_div2_n`` are released. A transaction offered in the first clk_div2 cycle after the reset ends is accepted, so one held through the reset is accepted then and answered once.
 
 Register map
 ------------
@@ -305,12 +305,12 @@ Register map
      - ``REGEN_COUNT``
      - RO, write clears
      - 0
-     - [15:0] regenerations completed, saturating (a restarted regeneration counts once)
+     - [15:0] regenerations completed, saturating, counted at the clk_div2 edge at which each completes (a regeneration and its restart count once)
    * - 0x110
      - ``REGEN_CYCLES``
      - RO
      - 0
-     - [15:0] clk_div2 cycles of the last regeneration, from trigger to complete
+     - [15:0] clk_div2 cycles of the last completed regeneration, counted from the edge at which the trigger that began or restarted it reached the regenerator to the edge at which it completed. One that held triggers began counts from the edge at which it began.
    * - 0x114
      - ``PEAK_LOWER``
      - RO
@@ -383,13 +383,13 @@ Concurrent requests
    * - AXI read and write offered in one cycle, same or different register
      - The write is served first. The read then returns the written value.
    * - ``SHAPE_CMD`` while a regeneration runs
-     - The command waits until the regeneration ends, then reads or writes the shape memory. The write response is sent after that. A regeneration that starts while a command is executing waits for that one access.
+     - The command waits until the regeneration completes, then reads or writes the shape memory before a held trigger begins the next regeneration. The write response is sent after that. A regeneration that starts while a command is executing waits for that one access.
    * - Regeneration triggered while a ``SHAPE_CMD`` access executes
      - The regeneration starts after that access. Software can't tell which of the two reached the shape memory first, so a regeneration that meets a ``SHAPE_CMD`` write uses either the old or the new word, and every other word as stored. A read returns the stored word either way, and the response always follows the access.
    * - ``SHAPE_CMD`` with both bits set
      - Only the write is done.
    * - ``DIRECT_WR`` while a regeneration runs
-     - The write waits until the regeneration ends, then enters the write channel. Its response is sent when the core side has taken it.
+     - The write waits until the regeneration completes, then enters the write channel before a held trigger begins the next regeneration. Its response is sent when the core side has taken it.
    * - ``DIRECT_WR`` data write
      - Writes tap ``t`` of setting ``n`` in the shadow bank (slice ``t >> 3``, address ``32b + 8n + (t mod 8)``), with parity, inverted if bit 30 is set. It clears ``shadow_complete``. Taps ``T`` or above are dropped. The write waits while an output still reads the shadow bank.
    * - ``DIRECT_WR`` with bit 31 (commit)
@@ -404,8 +404,8 @@ Concurrent requests
      - The swap is skipped and counted. The setting and shift copies are still taken.
    * - ``slot_start`` within a few core cycles of a ``DIRECT_WR`` or its commit
      - The order is free, but the swap always takes the shadow bank whole, never a mix. A ``slot_start`` captured before the data write is taken swaps in the shadow contents without it, and the write then goes into the new shadow bank. One captured while the write or commit is in the write channel or the core write pipeline, or after the write and before the commit has landed, skips the swap and counts it. One captured after the commit has landed swaps in the written contents. ``STATUS.active_bank`` and ``SKIP_COUNT`` show which happened.
-   * - Trigger while a regeneration runs
-     - The regeneration restarts at level select with the new snapshot.
+   * - Trigger while a regeneration runs, up to the edge at which it completes
+     - The trigger restarts the regeneration or is held for one more after it, by the rule of the specification's section Regenerator. A regeneration and its restart count once. ``STATUS`` can show the shadow bank complete with ``regen_running`` still 1 while a restart or a held trigger is taken.
    * - End-of-symbol report near the end of a downlink period
      - With the report captured at clk_div4 edge D and the period end (``slot_start`` after a downlink symbol, or the fall of ``slot_dl``) captured at core edge E, the report starts the regeneration of that period if E is D + 6 or earlier. If E is D + 7 or later, that report starts nothing for this period end, and the next end-of-symbol report starts its regeneration. The shadow bank and ``STATUS.shadow_complete`` follow the regeneration that ran.
    * - Reports in adjacent clk_div4 cycles

@@ -149,13 +149,15 @@ Resets
      - synchronized, registers reset at the third clk_div4 rising edge after assertion at the latest
      - 4 clk_div4 cycles
 
-Each domain has a two-flop synchronizer for its reset. ``rst_core_n`` clears every domain asynchronously and is released through each domain's synchronizer, so the domains leave reset in a fixed order: clk_core at its second rising edge after release, then clk_div2 at its second rising edge, then clk_div4 at its second rising edge. The two lone resets act synchronously in their own domain, so every change they cause in a register that feeds another domain is a timed path. In scan modes ``scan_mode`` holds all three inactive.
+Each domain has a two-flop synchronizer for ``rst_core_n``, and each divided domain a second one for its lone reset. ``rst_core_n`` clears every domain asynchronously and is released through each domain's synchronizer, so the domains leave reset in a fixed order: clk_core at its second rising edge after release, then clk_div2 at its second rising edge, then clk_div4 at its second rising edge. The two lone resets act synchronously in their own domain, so every change they cause in a register that feeds another domain is a timed path. In scan modes ``scan_mode`` holds all three inactive.
+
+While ``rst_core_n`` is asserted it also holds each lone-reset synchronizer in the asserted state. A divided domain therefore leaves reset only once both its synchronizers have passed a release, and a lone reset that is still asserted when ``rst_core_n`` is released keeps its domain in reset, whichever synchronizer takes that release first. The resets may be released in any order.
 
 Control registers, and every ready and valid facing a port, are reset. Datapath registers and SRAM contents are not. A port accepts no transfer while the logic behind it is in reset, and accepts one in the first cycle of its clock after the reset ends. A domain's reset ends at the synchronizer's second rising edge after release, and the first transfer can be taken in the cycle that this edge starts. For the leakage report port the averager's memory clear is part of its reset: reports are dropped and counted until it ends, and a report in the first clk_div4 cycle after the clear is accepted.
 
 What a lone reset does to the other domains:
 
-- ``rst_div2_n`` returns every register of the interface specification's register map to its reset value, including the counts and sticky status bits that are kept in the other domains (``SKIP_COUNT``, ``DROP_COUNT``, overrun, phase error and parity error), and stops a running regeneration. The core domain discards a coefficient write that was waiting for it in the write channel. Writes already in the core pipeline land. Because the regeneration did not finish, the shadow bank stays incomplete and is not swapped in. The averager and core keep their configuration copies until the next slot boundary, when they take the reset values.
+- ``rst_div2_n`` returns every register of the interface specification's register map to its reset value, including the counts and sticky status bits that are kept in the other domains (``SKIP_COUNT``, ``DROP_COUNT``, overrun, phase error and parity error), and stops a running regeneration and drops a held trigger. The core domain discards a coefficient write that was waiting for it in the write channel. Writes already in the core pipeline land. Because the regeneration did not finish, the shadow bank stays incomplete and is not swapped in. The averager and core keep their configuration copies until the next slot boundary, when they take the reset values.
 - ``rst_div4_n`` clears the averager. ``DROP_COUNT`` is a register of the map and is kept. A report in flight is lost. A regeneration that is running has already copied the peaks and goes on. After the reset the averager reloads its configuration copy from the registers and clears both memories, which takes 256 clk_div4 cycles. Reports during the clear are dropped and counted.
 - The events that cross between domains (regeneration trigger, slot boundary, downlink period end) are carried by registers that only ``rst_core_n`` clears, so a lone reset never creates a false event in another domain.
 
@@ -295,7 +297,16 @@ The averager reads the flag at the second clk_div4 edge after the edge that capt
 Regenerator
 -----------
 
-The regenerator (clk_div2) starts when it sees the trigger. A trigger during a regeneration restarts it.
+The regenerator runs on clk_div2. A trigger from a report captured at clk_div4 edge D reaches it at core edge D + 10, which is a clk_div2 edge. From that edge a regeneration counts as running (``STATUS.regen_running``, and the swap rule of section Bank swap) until the edge at which it completes with no trigger held.
+
+A trigger that reaches the regenerator while it is idle begins a regeneration. A trigger that reaches it during a regeneration, up to and including the edge at which that regeneration completes, is handled as follows:
+
+- If the regeneration was begun by a trigger that found the regenerator idle and has not been restarted, the trigger restarts it at level select with the new snapshot. The two count as one regeneration.
+- Otherwise the trigger is held. All triggers held behind one regeneration begin one new regeneration at idle, with the last snapshot, in the cycle after the running one completes or after a waiting register access (below). That regeneration can't be restarted, so a trigger that meets it is held for the next one.
+
+A ``SHAPE_CMD`` access or ``DIRECT_WR`` write that is waiting is served at idle before a held trigger begins its regeneration. Direct writes wait only while a regeneration runs. A regeneration completes at the clk_div2 edge at which the regenerator leaves its wait for the shadow bank to read complete.
+
+The steps of a regeneration:
 
 1. Level select. It copies the three thresholds, takes the larger of the two snapshot peaks, and counts the thresholds that the peak exceeds (unsigned compare, 0 to 3; a peak equal to a threshold does not exceed it). That count is the level, and it copies the weight row of that level (eight signed 12-bit weights). Register writes during the regeneration therefore affect only the next one.
 2. Sums. The shape memory (``fakeram_256x64``) holds 4 settings x 8 shapes x ``T``/8 groups of four unique taps, 16-bit signed, tap ``4g+q`` in bits ``16q+15:16q`` of the word at address ``64n + 8j + g`` (setting ``n``, shape ``j``, group ``g``). For each setting and group it reads the eight shape words and forms four sums
@@ -305,7 +316,7 @@ The regenerator (clk_div2) starts when it sees the trigger. A trigger during a r
    for ``t = 4g .. 4g+3``, where the sum is exact and ``sat20`` saturates to the signed 20-bit range.
 3. Writes. Each ``c[t]`` is written to taps ``t`` and ``T-1-t`` of setting ``n`` in the shadow bank, with parity. The last write is flagged as last.
 
-The regeneration must complete, with its last write landed, within 1,024 clk_div2 cycles of the report that triggered it. The plan gives about 310: 10 for the report update and trigger transfer, 4 for level select, 262 for the 256 shape reads and sums, and 32 for the last writes to drain.
+Within 1,024 clk_div2 cycles of every triggering report, a regeneration that began at or after that trigger must complete with its last write landed. The plan gives about 310 cycles for one regeneration: 10 for the report update and trigger transfer, 4 for level select, 262 for the 256 shape reads and sums, and 32 for the last writes to drain. A held trigger waits at most for the rest of one regeneration and one register access before its own begins, so the bound holds for every spacing of triggers while a regeneration takes under about 500 clk_div2 cycles (release 4.0's measured figure is 364). A ``DIRECT_WR`` or ``SHAPE_CMD`` that meets a regeneration is answered within the same bound and the write channel.
 
 Registers
 ---------
@@ -967,7 +978,7 @@ The regenerator keeps release 1.2's four multipliers and takes each word in two 
 
 ``c[t] = sat20((sum over j of w[j] * shape[n][j][t] + 64) >>> 7)``
 
-for ``t = 4h .. 4h+3``, as in release 1.2. Each ``c[t]`` is written to taps ``t`` and ``71-t`` of setting ``n`` in the shadow bank, with parity, and the last write is flagged as last. A regeneration forms 288 half-word sums and makes 288 writes, against 256 and 256 in release 1.2. Restart, level select, the write channel and the shadow bank's complete flag are release 1.2's.
+for ``t = 4h .. 4h+3``, as in release 1.2. Each ``c[t]`` is written to taps ``t`` and ``71-t`` of setting ``n`` in the shadow bank, with parity, and the last write is flagged as last. A regeneration forms 288 half-word sums and makes 288 writes, against 256 and 256 in release 1.2. The trigger rule, level select, the write channel and the shadow bank's complete flag are those of section Regenerator.
 
 Registers
 ~~~~~~~~~

@@ -1001,8 +1001,8 @@ class CoefficientProbe(model.Model):
         self.used.append(CoefficientUse(self.active, tag.setting, coefficients, self.first_sample, cycle,
                                         self.words, m, tag.shift, self.result.outputs[-1][0]))
 
-    def _regen_start(self, cycle, snapshot, source):
-        super()._regen_start(cycle, snapshot, source)
+    def _regen_start(self, cycle, snapshot, source, deadline_source):
+        super()._regen_start(cycle, snapshot, source, deadline_source)
         self.regen_started = cycle
 
     def _reset(self, cycle, event):

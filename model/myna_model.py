@@ -341,8 +341,15 @@ class Model:
         # regenerator
         self.shape = [None] * 256
         self.regen_running = False
+        self.regenerating = False
+        self.restart_spent = False
+        self.held = None
         self.regen_token = 0
+        self.regen_begin = None
         self.regen_end = None
+        self.regen_deadline_source = None
+        self.regen_result = None
+        self.regen_waiting = []
         self.level = 0
         self.peak_registers = [0, 0]
 
@@ -560,13 +567,48 @@ class Model:
             self.peaks = [0, 0]
             self.pending = False
             start = cycle + self.latency.trigger
-            self._schedule(start, PRIORITY_REGEN_START, self._regen_start, snapshot, event.cycle)
+            self._schedule(start, PRIORITY_REGEN_START, self._regen_trigger, snapshot, event.cycle)
 
     # regenerator
 
-    def _regen_start(self, cycle, snapshot, source):
+    def _regen_trigger(self, cycle, snapshot, source):
+        # Triggers held behind a running regeneration share one new
+        # regeneration, with the last snapshot and the first deadline.
+        if self.held is not None or (self.regenerating and self.restart_spent):
+            first = source if self.held is None else self.held[2]
+            self.held = (snapshot, source, first)
+            self._hasten_for_held(first)
+        elif self.regenerating:
+            self.restart_spent = True
+            self._regen_start(cycle, snapshot, source, self.regen_deadline_source)
+        else:
+            self.restart_spent = False
+            self._regen_start(cycle, snapshot, source, source)
+
+    def _hasten_for_held(self, first):
+        # At the late corner the running regeneration ends early enough for
+        # the held one to meet the deadline of the first held report.
+        if not self.latency.late_regen or self.held[2] != self.held[1]:
+            return
+        end = max(self.regen_begin + self._regen_length(), first + 4 + REGEN_DEADLINE - self._regen_length())
+        if end < self.regen_end:
+            self.regen_token += 1
+            self.regen_end = end
+            self._schedule(end, PRIORITY_REGEN_END, self._regen_finish, self.regen_token, *self.regen_result)
+
+    def _regen_length(self):
+        return WIDE_REGEN_SHORTEST if self.wide else REGEN_SHORTEST
+
+    def _regen_begin_held(self, cycle):
+        snapshot, source, first = self.held
+        self.held = None
+        self.restart_spent = True
+        self._regen_start(cycle, snapshot, source, first)
+
+    def _regen_start(self, cycle, snapshot, source, deadline_source):
         self.regen_token += 1
         self.regen_running = True
+        self.regenerating = True
         self.shadow_complete = False
 
         thresholds = [self.registers[address] for address in THRESH]
@@ -588,11 +630,14 @@ class Model:
                 coefficients[setting * self.taps + tap] = entry
                 coefficients[setting * self.taps + self.taps - 1 - tap] = entry
 
-        end = cycle + (WIDE_REGEN_SHORTEST if self.wide else REGEN_SHORTEST)
+        end = cycle + self._regen_length()
         if self.latency.late_regen:
-            end = max(end, source + 4 + REGEN_DEADLINE)
+            end = max(end, deadline_source + 4 + REGEN_DEADLINE)
+        self.regen_begin = cycle
         self.regen_end = end
+        self.regen_deadline_source = deadline_source
         record = (source, level, snapshot[0], snapshot[1])
+        self.regen_result = (coefficients, record)
         self._schedule(end, PRIORITY_REGEN_END, self._regen_finish, self.regen_token, coefficients, record)
 
     def _regen_finish(self, cycle, token, coefficients, record):
@@ -601,10 +646,20 @@ class Model:
         self.banks[self.active ^ 1] = coefficients
         self.shadow_complete = True
         self.complete_source = record[0]
-        self.regen_running = False
+        self.regenerating = False
         self.regen_count = min(self.regen_count + 1, COUNT_MASK)
         self.totals["regenerations"] += 1
         self.result.regenerations.append(record)
+
+        # A waiting SHAPE_CMD or DIRECT_WR goes before the held regeneration,
+        # so the held one begins after the register accesses of this cycle.
+        for event, slot in self.regen_waiting:
+            self._schedule(cycle, PRIORITY_AXI, self._axi_effect, event, slot)
+        self.regen_waiting = []
+        if self.held is None:
+            self.regen_running = False
+        else:
+            self._schedule(cycle, PRIORITY_REGEN_START, self._regen_begin_held)
 
     # resets
 
@@ -617,7 +672,8 @@ class Model:
         # The model can't order these against the reset, so a case may not
         # leave them in flight. Parity marks of the core go on through a lone
         # clk_div2 reset.
-        in_flight = {Model._land_write, Model._land_commit, Model._regen_start, Model._copy_averager_config}
+        in_flight = {Model._land_write, Model._land_commit, Model._regen_trigger, Model._regen_begin_held,
+                     Model._copy_averager_config}
         if core:
             in_flight |= {Model._mark_parity_unknown, Model._mark_parity_error, Model._set_pending}
         for _, _, _, action, _ in self.queue:
@@ -628,8 +684,11 @@ class Model:
         if self.regen_running:
             self.regen_token += 1
             self.regen_running = False
+            self.regenerating = False
             self.shadow_complete = False
             self.banks[self.active ^ 1] = [None] * (SETTINGS * self.taps)
+        self.held = None
+        self.restart_spent = False
 
         self.registers = {address: reset for address, (reset, _) in self.read_write.items()}
         self.level = 0
@@ -686,8 +745,8 @@ class Model:
     def _axi_effect(self, cycle, event, slot):
         address = event.args[0] & 0xFFC
         if event.op == "W":
-            if address in (DIRECT_WR, SHAPE_CMD) and self.regen_running:
-                self._schedule(max(self.regen_end, cycle + 1), PRIORITY_AXI, self._axi_effect, event, slot)
+            if address in (DIRECT_WR, SHAPE_CMD) and self.regenerating:
+                self.regen_waiting.append((event, slot))
                 return
             self._write(cycle, address, event.args[1], event.cycle)
         elif event.op == "R":

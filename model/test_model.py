@@ -161,5 +161,80 @@ class Trigger(unittest.TestCase):
         self.assertEqual(model.run_corners(events).reads, [1])
 
 
+class RegenerationLog(model.Model):
+    def __init__(self, latency=model.EARLY):
+        super().__init__(latency=latency)
+        self.log = []
+        self.completed = []
+
+    def _regen_start(self, cycle, snapshot, source, deadline_source):
+        super()._regen_start(cycle, snapshot, source, deadline_source)
+        self.log.append(("begin", cycle))
+
+    def _regen_finish(self, cycle, token, coefficients, record):
+        if token == self.regen_token:
+            self.log.append(("finish", cycle))
+            self.completed.append((self.regen_begin, cycle))
+        super()._regen_finish(cycle, token, coefficients, record)
+
+    def _direct_write(self, cycle, data, source):
+        self.log.append(("direct", cycle))
+        super()._direct_write(cycle, data, source)
+
+    def cycles(self, kind):
+        return [cycle for name, cycle in self.log if name == kind]
+
+
+def close_triggers(first, spacing, count):
+    """End-of-symbol reports every spacing cycles, each after a downlink period end."""
+    events = [Event(first - spacing, "T", (1,))]
+    for k in range(count):
+        report = first + spacing * k
+        events.append(Event(report - spacing // 2, "T", (1,)))
+        events.append(Event(report, "L", (5, 272)))
+    return events
+
+
+def run_log(events, latency=model.EARLY):
+    block = RegenerationLog(latency)
+    result = block.run(sorted(events, key=lambda event: event.cycle))
+    return block, result
+
+
+class HeldTrigger(unittest.TestCase):
+    def test_one_restart_then_held(self):
+        # 400 begins, 600 restarts, 800 and 1000 are held for one more
+        events = close_triggers(400, 200, 4)
+        events += [Event(3800, "R", (model.REGEN_COUNT, None, 0xFFFF)), Event(4000, "E")]
+        block, result = run_log(events)
+        self.assertEqual([record[0] for record in result.regenerations], [600, 1000])
+        self.assertEqual(result.reads, [2])
+        self.assertEqual(block.cycles("begin"), [410, 610, 1130])
+        self.assertEqual(block.cycles("finish"), [1130, 1650])
+
+    def test_held_regeneration_cannot_restart(self):
+        # 400 begins, 600 restarts, 800 is held, 1300 meets the held one and waits again
+        events = close_triggers(400, 200, 3) + close_triggers(1300, 200, 1) + [Event(4000, "E")]
+        block, result = run_log(events)
+        self.assertEqual([record[0] for record in result.regenerations], [600, 800, 1300])
+        self.assertEqual(block.cycles("begin"), [410, 610, 1130, 1650])
+
+    def test_direct_write_goes_before_held(self):
+        events = close_triggers(400, 200, 3)
+        events += [Event(900, "W", (model.DIRECT_WR, model.direct_word(0, 0, 5))), Event(4000, "E")]
+        block, _ = run_log(events)
+        self.assertEqual(block.log[2:], [("finish", 1130), ("direct", 1130), ("begin", 1130), ("finish", 1650)])
+
+    def test_close_triggers_keep_completing(self):
+        first, spacing, count = 1000, 300, 20
+        events = close_triggers(first, spacing, count) + [Event(first + spacing * count + 3000, "E")]
+        for latency in model.latency_corners():
+            with self.subTest(latency=latency):
+                block, _ = run_log(events, latency)
+                for report in range(first, first + spacing * count, spacing):
+                    ends = [end for begin, end in block.completed if begin > report]
+                    self.assertLessEqual(min(ends), report + 4 + model.REGEN_DEADLINE)
+
+
 if __name__ == "__main__":
     unittest.main()
