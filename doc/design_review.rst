@@ -348,3 +348,29 @@ Rows P1 to P5 are the findings on the plan of release 4.0, nine slices and 72 ta
      - minor
      - The sample rule stays at 8 cycles, and a pair rule adds at least 18 cycles between the first samples of two pairs. The bench's reference model and the project's model take the pair rule. A ``slot_start`` inside a pair costs one more sample under it, so the nine-slice workload's slot starts fall between pairs (specification, section Release 4.0).
      - The nine-slice case ``pair_spacing`` and the bench's spacing runs (10 then 8, 8 then 10, 17 with one drop, 18 without, a 9-cycle stream); the model's unit checks at nine slices; the workload at 9.155 cycles a sample with no drop (run Y1)
+
+
+Reset release and trigger spacing
+---------------------------------
+
+Rows Q1 and Q2 are faults found in the RTL of releases 1.0 to 4.0 by reading it against the requirements, the specification and the interface. Both are mended in the RTL, and the specification's sections Resets and Regenerator state the behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Each divided domain has two synchronizers cleared by ``rst_core_n``, and the lone-reset one was cleared to inactive. With ``rst_div2_n`` held low and ``rst_core_n`` released just before a clk_div2 edge, the block-reset synchronizer can take the release one edge before the other, so the domain runs one cycle out of reset. A write held on the register port is accepted in that cycle, the lone reset returns the handshake to idle at the next edge, and the write never gets a response. In the clk_div4 domain a report in that cycle is counted in ``DROP_COUNT``.
+     - serious
+     - ``rst_core_n`` holds the lone-reset synchronizer asserted, so a lone reset still asserted at the block reset's release stays applied whichever synchronizer takes the release first.
+     - No test in the tree yet. A zero-delay simulation takes both synchronizers on one edge, so a test must force the lone-reset synchronizer's first stage late across the release.
+   * - Q2
+     - Every trigger restarted the regeneration. With a ``slot_start`` every 32 core cycles that ends a downlink period and one end-of-symbol report in each slot, as the interface allows, no regeneration completed while the reports lasted, ``REGEN_COUNT`` stayed at 0 past the 1,024-cycle bound, and a ``DIRECT_WR`` waited for the last regeneration, with the register port blocked behind it.
+     - serious
+     - A trigger restarts only a regeneration that a trigger began at idle, and only once. Any other trigger is held, and the held triggers begin one regeneration that can't be restarted when the running one completes, after a waiting ``SHAPE_CMD`` or ``DIRECT_WR``. A trigger then waits at most one regeneration and one access, well inside the bound.
+     - The model's unit checks of the trigger rule (``HeldTrigger`` in ``make model``), which fail on the previous rule. No testbench run drives the close spacing yet.
