@@ -189,6 +189,7 @@ The slave serves one transaction at a time.
 - Reads of unmapped addresses and of the write-only registers return 0, and writes to them or to read-only fields are ignored. Bits outside a field read as 0. The low two address bits are ignored.
 - Any write to ``DROP_COUNT``, ``SKIP_COUNT`` or ``REGEN_COUNT`` clears it, whatever the strobes. ``WEIGHT`` registers read back zero-extended.
 - While the clk_div2 domain is in reset all ready and valid outputs are low, whatever the order in which ``rst_core_n`` and ``rst_div2_n`` are released. A transaction offered in the first clk_div2 cycle after the reset ends is accepted, so one held through the reset is accepted then and answered once.
+- A write to a read-write register reaches it at the clk_div2 edge at which ``s_axi_bvalid`` rises.
 
 Register map
 ------------
@@ -368,7 +369,7 @@ Register map
      - W1C
      - a coefficient read with bad parity, one bit per slice
 
-Status fields from other domains are read as they stand at the clk_div2 edge that samples them. The core keeps ``active_bank``, ``shadow_complete``, ``coef_valid``, ``overrun``, ``phase_error``, ``parity_error`` and ``SKIP_COUNT`` in copies that change only at core edges that are not clk_div2 edges, and a read returns them as they stood after the core edge four core edges before the clk_div2 edge at which ``s_axi_rvalid`` rises. A slot boundary or sample captured at core edge E changes ``active_bank``, ``coef_valid``, ``SKIP_COUNT`` and ``overrun`` at edge E + 1, so a read shows the change if E is at least five core edges before that clk_div2 edge, and otherwise shows the value before it. A clear written in the same cycle as a new event may lose either one, and the order is free.
+Status fields from other domains are read as they stand at the clk_div2 edge that samples them. The core keeps ``active_bank``, ``shadow_complete``, ``coef_valid``, ``overrun``, ``phase_error``, ``parity_error`` and ``SKIP_COUNT`` in copies that change only at core edges that are not clk_div2 edges, and a read returns them as they stood after the core edge four core edges before the clk_div2 edge at which ``s_axi_rvalid`` rises. A slot boundary or sample captured at core edge E changes ``active_bank``, ``coef_valid``, ``SKIP_COUNT`` and ``overrun`` at edge E + 1, and so does a disagreeing ``div_sync`` captured at E for ``phase_error``. A read shows the change if E is at least five core edges before that clk_div2 edge, and otherwise shows the value before it. A clear written in the same cycle as a new event may lose either one, and the order is free. A read accepted after a clear's write response shows the clear, unless a new event has come since, and this holds for ``DROP_COUNT`` too.
 
 After a lone ``rst_div2_n``, ``regen_running``, ``level``, the sticky bits, ``PEAK_LOWER`` and ``PEAK_UPPER`` read 0, because the reset clears them or the registers that hold them. ``active_bank``, ``coef_valid`` and ``avg_clearing`` are kept in the core and clk_div4 domains, which the reset does not touch, so they read the same as before it. ``shadow_complete`` is neither set nor cleared by the reset. It reads 0 when the reset stopped a regeneration after one of its writes was taken, and otherwise keeps its value.
 
@@ -401,7 +402,7 @@ Concurrent requests
    * - ``slot_start`` while a pair is open
      - The open pair is abandoned and produces no output.
    * - ``slot_start`` while a regeneration runs or a write is in flight
-     - The swap is skipped and counted. The setting and shift copies are still taken.
+     - The swap is skipped and counted. The setting and shift copies are still taken. For a trigger from a report captured at clk_div4 edge D, a ``slot_start`` captured at core edge D + 10 or later skips the swap, and one captured at D + 9 or earlier is not skipped for that trigger.
    * - ``slot_start`` within a few core cycles of a ``DIRECT_WR`` or its commit
      - The order is free, but the swap always takes the shadow bank whole, never a mix. A ``slot_start`` captured before the data write is taken swaps in the shadow contents without it, and the write then goes into the new shadow bank. One captured while the write or commit is in the write channel or the core write pipeline, or after the write and before the commit has landed, skips the swap and counts it. One captured after the commit has landed swaps in the written contents. ``STATUS.active_bank`` and ``SKIP_COUNT`` show which happened.
    * - Trigger while a regeneration runs, up to the edge at which it completes
@@ -412,8 +413,8 @@ Concurrent requests
      - The second is dropped and counted.
    * - Report in the same clk_div4 cycle as a ``DROP_COUNT`` clear
      - Either order is possible.
-   * - A write to a configuration register in the same cycle as ``slot_start`` reaches the core
-     - Either the old or the new value is taken at that boundary.
+   * - A write to a configuration register near a ``slot_start`` captured at core edge E
+     - The core takes ``SETTING`` and ``OUT_SHIFT`` at edge E + 1, so a write whose response rose at E or earlier is taken at that boundary. The averager copies ``SUBBAND``, ``AVG_CFG`` and ``LAST_PRB`` at the first clk_div4 edge from E + 2 on, and takes a write whose response rose before that edge.
 
 Speed grade 2.0
 ---------------

@@ -153,12 +153,18 @@ Each domain has a two-flop synchronizer for ``rst_core_n``, and each divided dom
 
 While ``rst_core_n`` is asserted it also holds each lone-reset synchronizer in the asserted state. A divided domain therefore leaves reset only once both its synchronizers have passed a release, and a lone reset that is still asserted when ``rst_core_n`` is released keeps its domain in reset, whichever synchronizer takes that release first. The resets may be released in any order.
 
-Control registers, and every ready and valid facing a port, are reset. Datapath registers and SRAM contents are not. A port accepts no transfer while the logic behind it is in reset, and accepts one in the first cycle of its clock after the reset ends. A domain's reset ends at the synchronizer's second rising edge after release, and the first transfer can be taken in the cycle that this edge starts. For the leakage report port the averager's memory clear is part of its reset: reports are dropped and counted until it ends, and a report in the first clk_div4 cycle after the clear is accepted.
+Control registers, and every ready and valid facing a port, are reset. Datapath registers and SRAM contents are not. A port accepts no transfer while the logic behind it is in reset, and accepts one in the first cycle of its clock after the reset ends. A domain's reset ends at the synchronizer's second rising edge after release, and the first transfer can be taken in the cycle that this edge starts.
+
+For the leakage report port the averager's memory clear is part of its reset. The clear takes the 256 clk_div4 cycles that start at the edge at which the domain's reset ends (edge R), after ``rst_div4_n`` or ``rst_core_n`` alike:
+
+- A report captured at R or earlier, while the domain is in reset, is ignored and not counted.
+- A report captured at R + 1 to R + 255 (in clk_div4 edges) falls in the clear, and is dropped and counted in ``DROP_COUNT``.
+- The first report that can be accepted is the one captured at R + 256.
 
 What a lone reset does to the other domains:
 
-- ``rst_div2_n`` returns every register of the interface specification's register map to its reset value, including the counts and sticky status bits that are kept in the other domains (``SKIP_COUNT``, ``DROP_COUNT``, overrun, phase error and parity error), and stops a running regeneration and drops a held trigger. The core domain discards a coefficient write that was waiting for it in the write channel. Writes already in the core pipeline land. Because the regeneration did not finish, the shadow bank stays incomplete and is not swapped in. The averager and core keep their configuration copies until the next slot boundary, when they take the reset values.
-- ``rst_div4_n`` clears the averager. ``DROP_COUNT`` is a register of the map and is kept. A report in flight is lost. A regeneration that is running has already copied the peaks and goes on. After the reset the averager reloads its configuration copy from the registers and clears both memories, which takes 256 clk_div4 cycles. Reports during the clear are dropped and counted.
+- ``rst_div2_n`` returns every register of the interface specification's register map to its reset value, including the counts and sticky status bits that are kept in the other domains (``SKIP_COUNT``, ``DROP_COUNT``, overrun, phase error and parity error). These are held at zero for the whole reset, so events during it are not recorded. Their clears are released one clk_div2 edge after the reset ends (``DROP_COUNT``'s two), so an event in that first cycle, or for ``DROP_COUNT`` the first clk_div4 cycle, may be lost as well. The reset stops a running regeneration and drops a held trigger, and a trigger that reaches the regenerator while the domain is in reset is lost. The core domain discards a coefficient write that was waiting for it in the write channel. Writes already in the core pipeline land. Because the regeneration did not finish, the shadow bank stays incomplete and is not swapped in. The averager and core keep their configuration copies until the next slot boundary, when they take the reset values.
+- ``rst_div4_n`` clears the averager. ``DROP_COUNT`` is a register of the map and is kept. A report in flight is lost. A regeneration that is running has already copied the peaks and goes on. After the reset the averager reloads its configuration copy from the registers and clears both memories, as described above.
 - The events that cross between domains (regeneration trigger, slot boundary, downlink period end) are carried by registers that only ``rst_core_n`` clears, so a lone reset never creates a false event in another domain.
 
 Sample path
