@@ -368,9 +368,9 @@ Rows Q1 and Q2 are faults found in the RTL of releases 1.0 to 4.0 by reading it 
      - Each divided domain has two synchronizers cleared by ``rst_core_n``, and the lone-reset one was cleared to inactive. With ``rst_div2_n`` held low and ``rst_core_n`` released just before a clk_div2 edge, the block-reset synchronizer can take the release one edge before the other, so the domain runs one cycle out of reset. A write held on the register port is accepted in that cycle, the lone reset returns the handshake to idle at the next edge, and the write never gets a response. In the clk_div4 domain a report in that cycle is counted in ``DROP_COUNT``.
      - serious
      - ``rst_core_n`` holds the lone-reset synchronizer asserted, so a lone reset still asserted at the block reset's release stays applied whichever synchronizer takes the release first.
-     - No test in the tree yet. A zero-delay simulation takes both synchronizers on one edge, so a test must force the lone-reset synchronizer's first stage late across the release.
+     - The bench run ``reset_order`` of the test patch in ``mend/``, with a write and a read held through the resets and reports sent in reset. A zero-delay simulation takes both synchronizers on one edge, so ``make mend-tests`` forces the lone-reset synchronizer's first stage late across the release, from a file outside the bench's file list. There it fails on releases 1.2 and 4.0 and passes on 1.3 and 4.1. The sign-off's bench runs it without the force.
    * - Q2
      - Every trigger restarted the regeneration. With a ``slot_start`` every 32 core cycles that ends a downlink period and one end-of-symbol report in each slot, as the interface allows, no regeneration completed while the reports lasted, ``REGEN_COUNT`` stayed at 0 past the 1,024-cycle bound, and a ``DIRECT_WR`` waited for the last regeneration, with the register port blocked behind it.
      - serious
      - A trigger restarts only a regeneration that a trigger began at idle, and only once. Any other trigger is held, and the held triggers begin one regeneration that can't be restarted when the running one completes, after a waiting ``SHAPE_CMD`` or ``DIRECT_WR``. A trigger then waits at most one regeneration and one access, well inside the bound.
-     - The model's unit checks of the trigger rule (``HeldTrigger`` in ``make model``), which fail on the previous rule. No testbench run drives the close spacing yet.
+     - The bench run ``close_triggers`` of the test patch in ``mend/``, with trains of triggering reports 16 to 700 core cycles apart and a ``DIRECT_WR`` and ``SHAPE_CMD`` in each (``make mend-tests``: fails on releases 1.2 and 4.0, passes on 1.3 and 4.1), and the model's unit checks of the trigger rule (``HeldTrigger`` in ``make model``).
