@@ -7,18 +7,13 @@ source scripts/steps.sh
 
 # RELEASES 1.0 AND 1.1
 # Release 1.1's final DEF is the start of the frozen check, and its
-# abstract the one that release 2.2's must equal.
+# abstract the one that release 2.3's must equal.
 step base_layout make finish
 step base_check make eco-base-check
 step release_1_1_layout make eco-layout
 step release_1_1_views make views
 
-# RELEASE 2.1, THE BEFORE COLUMN OF THE POWER TABLE
-step grade_layout make grade-layout
-step grade_base_check make grade21-base-check
-step release_2_1_power make power-split-2.1
-
-# RELEASE 2.2
+# RELEASE 2.3
 step synthesis make grade22-synth
 step layout make grade22-layout
 step crossing_list make grade22-crossing-list

@@ -6,15 +6,15 @@ LOG_DIR=build/lowpower_steps
 source scripts/steps.sh
 
 # RELEASES 1.0 AND 1.1
-# Release 1.1's final DEF is the start of the frozen check, and its power
-# the before column of the power table.
+# Release 1.1's final DEF is the start of the frozen check, and its
+# abstract the one that release 1.3's must equal.
 step base_layout make finish
 step base_check make eco-base-check
 step release_1_1_layout make eco-layout
 step release_1_1_views make views
-step release_1_1_power make power-split-1.1
 
-# RELEASE 1.2
+# RELEASE 1.3
+step mend_tests make mend-tests
 step synthesis make lowpower-synth
 step layout make lowpower-layout
 step crossing_list make lowpower-crossing-list

@@ -11,7 +11,8 @@ step base_layout make finish
 step base_check make eco-base-check
 step release_1_1_layout make eco-layout
 
-# RELEASE 4.0
+# RELEASE 4.1
+step mend_tests make mend-tests
 step cases make taps72-cases-check
 step synthesis make taps72-synth
 step synthesis_equivalence make taps72-eq-synth
