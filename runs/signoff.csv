@@ -66,35 +66,35 @@ myna_gbf-grade21,wire_length_um,228823
 myna_gbf-grade22,bench_cycles_per_sample,9.155
 myna_gbf-grade22,bench_latency_cycles,26
 myna_gbf-grade22,bench_regen_cycles,329
-myna_gbf-grade22,cell_area_um2,7226.08
+myna_gbf-grade22,cell_area_um2,7080.25
 myna_gbf-grade22,core_area_um2,14371.2
 myna_gbf-grade22,die_area_um2,15448.5
 myna_gbf-grade22,excepted_endpoints,24
 myna_gbf-grade22,exceptions,11
-myna_gbf-grade22,hold_slack_ns,0.010149
+myna_gbf-grade22,hold_slack_ns,0.008875
 myna_gbf-grade22,max_delays_ns,0.8138
 myna_gbf-grade22,period_ns,0.8138
-myna_gbf-grade22,power_mw,46.9935
-myna_gbf-grade22,setup_slack_ns,0.006156
-myna_gbf-grade22,synth_cells,37560
-myna_gbf-grade22,timed_endpoints,34235
-myna_gbf-grade22,wire_length_um,257481
+myna_gbf-grade22,power_mw,47.2119
+myna_gbf-grade22,setup_slack_ns,0.013981
+myna_gbf-grade22,synth_cells,36257
+myna_gbf-grade22,timed_endpoints,34241
+myna_gbf-grade22,wire_length_um,248869
 myna_gbf-lowpower,bench_cycles_per_sample,9.155
 myna_gbf-lowpower,bench_latency_cycles,25
 myna_gbf-lowpower,bench_regen_cycles,329
-myna_gbf-lowpower,cell_area_um2,6523.84
+myna_gbf-lowpower,cell_area_um2,6599.97
 myna_gbf-lowpower,core_area_um2,14371.2
 myna_gbf-lowpower,die_area_um2,15448.5
 myna_gbf-lowpower,excepted_endpoints,24
 myna_gbf-lowpower,exceptions,11
-myna_gbf-lowpower,hold_slack_ns,0.010859
+myna_gbf-lowpower,hold_slack_ns,0.010951
 myna_gbf-lowpower,max_delays_ns,0.8889
 myna_gbf-lowpower,period_ns,0.888889
-myna_gbf-lowpower,power_mw,43.3901
-myna_gbf-lowpower,setup_slack_ns,0.021709
-myna_gbf-lowpower,synth_cells,32588
-myna_gbf-lowpower,timed_endpoints,30956
-myna_gbf-lowpower,wire_length_um,228780
+myna_gbf-lowpower,power_mw,43.6385
+myna_gbf-lowpower,setup_slack_ns,0.030982
+myna_gbf-lowpower,synth_cells,32658
+myna_gbf-lowpower,timed_endpoints,30962
+myna_gbf-lowpower,wire_length_um,229596
 myna_gbf-taps72,bench_cycles_per_sample,9.155
 myna_gbf-taps72,bench_latency_cycles,28
 myna_gbf-taps72,bench_regen_cycles,364
