@@ -18,19 +18,19 @@ myna_gbf,wire_length_um,203468
 myna_gbf-compact,bench_cycles_per_sample,9.155
 myna_gbf-compact,bench_latency_cycles,25
 myna_gbf-compact,bench_regen_cycles,329
-myna_gbf-compact,cell_area_um2,6441.05
+myna_gbf-compact,cell_area_um2,6493.54
 myna_gbf-compact,core_area_um2,12484.3
 myna_gbf-compact,die_area_um2,13489.9
 myna_gbf-compact,excepted_endpoints,24
 myna_gbf-compact,exceptions,11
-myna_gbf-compact,hold_slack_ns,0.009224
+myna_gbf-compact,hold_slack_ns,0.012984
 myna_gbf-compact,max_delays_ns,0.8889
 myna_gbf-compact,period_ns,0.888889
-myna_gbf-compact,power_mw,43.6592
-myna_gbf-compact,setup_slack_ns,0.038941
-myna_gbf-compact,synth_cells,32172
-myna_gbf-compact,timed_endpoints,30956
-myna_gbf-compact,wire_length_um,224728
+myna_gbf-compact,power_mw,43.2532
+myna_gbf-compact,setup_slack_ns,0.030212
+myna_gbf-compact,synth_cells,32174
+myna_gbf-compact,timed_endpoints,30961
+myna_gbf-compact,wire_length_um,229360
 myna_gbf-grade,bench_cycles_per_sample,9.155
 myna_gbf-grade,bench_latency_cycles,26
 myna_gbf-grade,bench_regen_cycles,329
