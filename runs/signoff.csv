@@ -98,16 +98,16 @@ myna_gbf-lowpower,wire_length_um,229596
 myna_gbf-taps72,bench_cycles_per_sample,9.155
 myna_gbf-taps72,bench_latency_cycles,28
 myna_gbf-taps72,bench_regen_cycles,364
-myna_gbf-taps72,cell_area_um2,7086.1
+myna_gbf-taps72,cell_area_um2,7051.53
 myna_gbf-taps72,core_area_um2,17905.8
 myna_gbf-taps72,die_area_um2,19106.1
 myna_gbf-taps72,excepted_endpoints,24
 myna_gbf-taps72,exceptions,11
-myna_gbf-taps72,hold_slack_ns,0.008975
+myna_gbf-taps72,hold_slack_ns,0.010091
 myna_gbf-taps72,max_delays_ns,0.8889
 myna_gbf-taps72,period_ns,0.888889
-myna_gbf-taps72,power_mw,48.4058
-myna_gbf-taps72,setup_slack_ns,0.034394
-myna_gbf-taps72,synth_cells,35467
-myna_gbf-taps72,timed_endpoints,34320
-myna_gbf-taps72,wire_length_um,265192
+myna_gbf-taps72,power_mw,48.0858
+myna_gbf-taps72,setup_slack_ns,0.031827
+myna_gbf-taps72,synth_cells,35515
+myna_gbf-taps72,timed_endpoints,34326
+myna_gbf-taps72,wire_length_um,262678
