@@ -659,6 +659,26 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 7,086.1
      - final DEF equal to Y3's
+   * - M1
+     - 3f7f78d to 5630be9
+     - the mend's tests on releases 1.2, 1.3, 4.0 and 4.1; trial layouts of releases 1.3, 2.3, 3.1 and 4.1 with record rows (1.3 and 2.3 SIGNOFF PASS); placement trials of release 4.1
+     - +31.0 (1.3), +14.0 (2.3, sample input), +41.9 (first 4.1)
+     - 0
+     - +11.0 (1.3), +8.9 (2.3), +11.3 (first 4.1)
+     - 1 track after the extra iterations (first 4.1)
+     - 0
+     - 6,600.0 (1.3), 7,080.3 (2.3)
+     - each new test fails on 1.2 and 4.0 and passes on 1.3 and 4.1; the derivatives' pins moved by a track, 3.1's clk_div2 skew reached 80.5 ps and 4.1's averager logic went behind its SRAM, each mended before run M2
+   * - M2
+     - 439ce15, 5630be9, da9fcfb
+     - release runs of releases 1.3 and 2.3 (SIGNOFF PASS, 31 checks, record check passed) and of 3.1 and 4.1 with record rows (SIGNOFF PASS, 30 checks); CI 38 of 38
+     - +31.0 (1.3), +14.0 (2.3), +30.2 (3.1), +31.8 (4.1)
+     - 0
+     - +11.0, +8.9, +13.0, +10.1 (FF)
+     - none left by detailed routing
+     - 0
+     - 6,600.0, 7,080.3, 6,493.5, 7,051.5
+     - 1.3 and 2.3 with run M1's final DEFs; 3.1 at 78.5 ps from clk_core to clk_div2; 2.3's floorplan check fails its orientation rule on slice 7's SRAM
 
 Records:
 
@@ -726,3 +746,5 @@ Records:
 - Y4, the release run of release 4.0, with releases 3.0 and 2.2 beside it: ``y4_release_4_0.rst``
 - B3, the sample latency of every release by input spacing, which corrects the specification's statement for the closest spacing: ``b3_latency_by_spacing.rst``
 - Y5, release 4.0 repeated with the power and drop estimates retired: ``y5_release_4_0_repeat.rst``
+- M1, the mend's tests before and after, and the trial layouts of releases 1.3, 2.3, 3.1 and 4.1: ``m1_mend_trial_layouts.rst``
+- M2, the release runs of releases 1.3, 2.3, 3.1 and 4.1, and CI: ``m2_release_runs.rst``
