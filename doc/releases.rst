@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Every release of Myna-GBF is built from one checkout. The RTL, bench and flow of release 1.0 stay as they were at its release, so that make rebuilds its database, and each later release is a patch on them that make applies to a copy. Every signed-off release up to 2.2 keeps release 1.0's outline, pins and pin order, so the chip can take any of them into the same slot. Release 3.0 is a derivative for the chip's compact slot, with a new outline and new pin positions on release 1.1's edges and in its order. Release 4.0 is a derivative with nine slices and 14 SRAMs in a larger outline of its own, again on release 1.1's edges and in its order.
+Every release of Myna-GBF is built from one checkout. The RTL, bench and flow of release 1.0 stay as they were at its release, so that make rebuilds its database, and each later release is a patch on them that make applies to a copy. Every signed-off release up to 2.2, and releases 1.3 and 2.3, keep release 1.0's outline, pins and pin order, so the chip can take any of them into the same slot. Releases 3.0 and 3.1 are derivatives for the chip's compact slot, with a new outline and new pin positions on release 1.1's edges and in its order. Releases 4.0 and 4.1 are derivatives with nine slices and 14 SRAMs in a larger outline of their own, again on release 1.1's edges and in its order. Releases 1.3, 2.3, 3.1 and 4.1 are releases 1.2, 2.2, 3.0 and 4.0 with the mend of two faults that every earlier release carries (section Releases 1.3, 2.3, 3.1 and 4.1), and they are the releases offered for integration.
 
 The RTL was frozen with the outline: the die is 152.17 um wide and 101.52 um high (core 147.85 x 97.20 um, 2,738 sites by 360 rows). It changed once before release 1.0, with a failing test as its reason (run S4, commit 41fea71), and once as the ECO of release 1.1, again with failing tests as its reason.
 
@@ -645,3 +645,121 @@ Open, or resting on estimates
 - The least hold is +9.0 ps at FF, the shift mode's path from ``scan_in[0]``, since the functional scenes no longer repair scan paths.
 - Power is 48.41 mW against the goal of 50.0, 3.2% of margin, and the history SRAMs' read clocks run in 92% of core cycles.
 - Release 1.2's items stand: half of the power is the specification's SRAM estimates, the SRAM views are typical only and the activity comes from a zero-delay run.
+
+Releases 1.3, 2.3, 3.1 and 4.1
+------------------------------
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Every release up to 4.0 has two faults, found by reading the RTL against the requirements, the specification and the interface (design review rows Q1 and Q2):
+
+- Each divided domain has a synchronizer for ``rst_core_n`` and one for its lone reset, and ``rst_core_n`` cleared the lone one to inactive. With ``rst_div2_n`` held low through the release of ``rst_core_n``, the first could take that release one clk_div2 edge before the second, so the domain ran one cycle out of reset. The register port then took a held write or read in that cycle and never answered it. The clk_div4 domain could likewise count a report in ``DROP_COUNT`` during ``rst_div4_n``.
+- Every trigger that reached the regenerator restarted the regeneration. End-of-symbol reports closer than one regeneration, which the interface allows, kept it from completing, so no regeneration met the 1,024-cycle bound, and a ``DIRECT_WR`` or ``SHAPE_CMD``, which waited for the regeneration to end, held the register port for as long as the reports lasted.
+
+The mend is one RTL patch on the RTL of releases 1.2, 2.2, 3.0 and 4.0 (``mend/rtl.patch``). ``rst_core_n`` now clears the lone-reset synchronizer to its active state, so the order in which the resets are released is free. A trigger restarts only a regeneration that a trigger began at idle, and only once. Any later trigger is held, and the held triggers begin one regeneration, which cannot be restarted, when the running one completes, after a waiting register access. The specification's sections Resets and Regenerator and the interface's register map and concurrent requests give the new behaviour, and the reference model follows it. A workload of one report per OFDM symbol never meets the second fault, and its outputs are unchanged.
+
+Each mended release is its predecessor's layout flow, constraints, outline and pins, laid out anew from the mended RTL: release 1.3 from 1.2, 2.3 from 2.2, 3.1 from 3.0 and 4.1 from 4.0. A new layout was chosen over an ECO of each routed database, since the mend adds two registers and new decode to the regenerator and changes the synchronizers' clears, the flows rebuild a layout in a few minutes, and the sign-off judges the result either way. Release 1.3 replaces release 1.1 too, which has release 1.2's function and slot.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+- The test patch ``mend/tb.patch`` adds the bench runs ``reset_order`` and ``close_triggers``, written from the specification. ``make mend-tests`` shows each failing on releases 1.2 and 4.0 and passing on 1.3 and 4.1 (run M1). A zero-delay simulation takes both synchronizers on one edge, so it forces the lone-reset synchronizer's first stage late from a file outside the bench's file list.
+- The sign-off's first mutant draw on release 1.3 left the new hold decode as a survivor, and ``close_triggers`` gained a step that catches it.
+- The first layouts (run M1) showed what the old netlists had hidden. Releases 3.0 and 4.0 sized their columns from their own netlist, so the mended netlists moved 31 and 42 pins by one M5 track, and release 4.1's register block filled the strip beside the shape SRAM. Releases 3.1 and 4.1 now take their predecessor's unit areas from the settings, which gives them its macros and pins exactly. Release 4.1 also keeps the strip beside the shape SRAM's lower half free in global placement and gives the averager's cells its channel as a region, since its upper averager SRAM's logic had gone behind the SRAM's back edge and failed the floorplan check, there and in CI.
+- Release 3.1's core tree came out one level shallower than release 3.0's and its clk_div2 tree started from a BUFx8 driving a BUFx24, so clk_div2 sinks stood 80.5 ps after clk_core sinks at SS. Its ECO stage now upsizes such a root on the routed database, which gives 78.5 ps at SS and 67.1 ps at FF.
+- Release 2.3's synthesis gives 36,257 cells against release 2.2's 37,560, and its floorplan check holds it to its own start of 62.0%.
+
+Before and after, each release against its predecessor's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 1.2 (S16)
+     - 1.3 (M2)
+     - 2.2 (S19)
+     - 2.3 (M2)
+     - 3.0 (S22)
+     - 3.1 (M2)
+     - 4.0 (Y4)
+     - 4.1 (M2)
+   * - Setup at SS
+     - +21.7 ps
+     - +31.0 ps
+     - +6.2 ps
+     - +14.0 ps
+     - +38.9 ps
+     - +30.2 ps
+     - +34.4 ps
+     - +31.8 ps
+   * - Hold at FF
+     - +10.9 ps
+     - +11.0 ps
+     - +10.2 ps
+     - +8.9 ps
+     - +9.2 ps
+     - +13.0 ps
+     - +9.0 ps
+     - +10.1 ps
+   * - Power at TT
+     - 43.39 mW
+     - 43.64 mW
+     - 46.99 mW
+     - 47.21 mW
+     - 43.66 mW
+     - 43.25 mW
+     - 48.41 mW
+     - 48.09 mW
+   * - Synthesized cells
+     - 32,588
+     - 32,658
+     - 37,560
+     - 36,257
+     - 32,172
+     - 32,174
+     - 35,467
+     - 35,515
+   * - Routed wire
+     - 228,780 um
+     - 229,596 um
+     - 257,481 um
+     - 248,869 um
+     - 224,728 um
+     - 229,360 um
+     - 265,192 um
+     - 262,678 um
+
+Other targets: ``make mend-tests``, and each release's targets as listed in its predecessor's section (``lowpower-*`` for 1.3, ``grade22-*`` for 2.3, ``compact-*`` for 3.1 and ``taps72-*`` for 4.1).
+
+What the chip takes again, and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release keeps its predecessor's outline, pins, pin order, constraints and clocks: 1.3 and 2.3 release 1.1's slot and abstract, 3.1 release 3.0's, and 4.1 release 4.0's, as the abstract checks against release 1.1's abstract and the pin tables show. Every other view is new: netlist, SPEF, GDS and timing models. The register map is unchanged. What software sees differs in three places:
+
+- The resets may be released in any order. A transfer held on the register port through the resets is taken after ``rst_div2_n`` ends and answered once.
+- Triggers closer than a regeneration no longer hold back the regeneration or the register port. ``REGEN_COUNT`` counts every completed regeneration, so it can count more than one where the earlier releases counted one restarted regeneration, and ``REGEN_CYCLES`` counts a regeneration that held triggers began from the edge at which it began.
+- A waiting ``SHAPE_CMD`` or ``DIRECT_WR`` now goes ahead of a held trigger.
+
+Signed off
+~~~~~~~~~~
+
+Each release is signed off at full size in both modes by the ``signoff`` command with the specification's limits and its predecessor's configuration, now naming the new release: the locked bench with the mend's tests on the release's RTL and on its synthesized and routed netlists, coverage, mutants, equivalence, setup and hold at SS and FF with extracted parasitics, clocks, placement, routing, the grid and its static drop, power, DRC and LVS, the goals and the frozen pin order against release 1.1's final DEF. The project's own checks ran in the same steps, as listed in the predecessor's section, with ``make mend-tests`` at the start of releases 1.3 and 4.1. Release 2.3's steps no longer rebuild speed grade 2.0's layout and release 2.1's metal-only ECO, and release 1.3's no longer measure release 1.1's power, since neither new layout needs them.
+
+Run M2 signed off each release from a clean clone with an empty build folder (`record of run M2 <../runs/m2_release_runs.rst>`__):
+
+- Release 1.3 is commit 439ce15: ``make lowpower-signoff`` gave SIGNOFF PASS with 31 checks, the record check against run M1's rows among them, and all 27 steps passed. Its final DEF equals run M1's.
+- Release 2.3 is commit 439ce15: ``make grade22-signoff`` gave SIGNOFF PASS with 31 checks, the record check among them. 25 of 26 steps passed, and the floorplan check failed its orientation rule on slice 7's coefficient SRAM, a listed miss. Its final DEF equals run M1's.
+- Release 3.1 is commit 5630be9: ``make compact-signoff`` with ``--record`` gave SIGNOFF PASS with 30 checks, and all 29 steps passed.
+- Release 4.1 is commit da9fcfb: ``make taps72-signoff`` with ``--record`` gave SIGNOFF PASS with 30 checks, and all 29 steps passed.
+
+CI passed 38 of 38 steps at commit da9fcfb.
+
+Open, or resting on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The race of fault Q1 is shown only by ``make mend-tests``, with a forced synchronizer stage. The sign-off's runs of ``reset_order`` check releases taken on one edge. The opposite order is not tested, and release 2.3 is not in ``make mend-tests``.
+- One new mutant survives in each release, the clk_div4 domain's block-reset synchronizer stage stuck at 1, by reasoning on the RTL, not a proof.
+- Release 2.3's floorplan check fails one orientation rule, slice 7's coefficient SRAM, whose cells stand 27 behind its back edge and 25 at its pins. Timing, routing and the sign-off pass.
+- Release 2.3 has the least margins of the current releases, +14.0 ps setup and +8.9 ps hold on the sample input.
+- The predecessors' items stand: power and drop rest on the specification's SRAM estimates, the SRAM views are typical only, the history SRAMs' read clocks run in 82% of cycles (92% in release 4.1), and release 4.1's latency is 28 core cycles.

@@ -749,7 +749,7 @@ Only the slice file meets both the grade's patch and release 1.2's. The grade's 
 Size and floorplan
 ~~~~~~~~~~~~~~~~~~
 
-The trial synthesis at 813.8 ps, mapped to scan flops by the floorplan, gives 37,560 standard cells (5,831 um2) and 8,637 flops, and 6,564 um2 of standard cells at the scan flops' area, so the starting utilization in the frozen outline is 62.8% (release 2.1: 35,136 cells, 58.1%; release 1.2: 57.9%). The floorplan check held release 2.2 to its own start, 62.8% (run W2, design review M5). Release 2.3's synthesis gives 36,270 standard cells, and the check holds it to its own start, 62.0% (run M1).
+The trial synthesis at 813.8 ps, mapped to scan flops by the floorplan, gives 37,560 standard cells (5,831 um2) and 8,637 flops, and 6,564 um2 of standard cells at the scan flops' area, so the starting utilization in the frozen outline is 62.8% (release 2.1: 35,136 cells, 58.1%; release 1.2: 57.9%). The floorplan check held release 2.2 to its own start, 62.8% (run W2, design review M5). Release 2.3's synthesis gives 36,257 standard cells, and the check holds it to its own start, 62.0% (run M1).
 
 Sized from release 1.0's areas, as the grade's and release 1.2's are, the slice columns would start near 70%. The columns and the macros are therefore sized from release 2.2's own areas, with release 1.0's data flow: history SRAMs west, coefficient SRAMs across the middle in slice order, averager SRAMs north-east and the shape SRAM south-east. Each slice column is 10.314 um wide, against 9.234 um before. The pins stay release 1.1's. The floorplan places them from a table of release 1.1's pins (``grade22/frozen_pins.tcl``), which ``scripts/pin_table.py`` writes from release 1.1's final DEF and ``make grade22-pin-table`` checks against it, because the pin rows of release 1.0's floorplan avoid the M5 straps of the macros, and those move with the columns (run A2). The layout carries the grade's spare cells: 106 groups, 636 cells, 0.94% of the cell area (run S18).
 
