@@ -753,7 +753,7 @@ Run M2 signed off each release from a clean clone with an empty build folder (`r
 - Release 3.1 is commit 5630be9: ``make compact-signoff`` with ``--record`` gave SIGNOFF PASS with 30 checks, and all 29 steps passed.
 - Release 4.1 is commit da9fcfb: ``make taps72-signoff`` with ``--record`` gave SIGNOFF PASS with 30 checks, and all 29 steps passed.
 
-CI passed 38 of 38 steps at commit da9fcfb.
+Run M3 repeated releases 3.1 and 4.1 from clean clones of 5bde5f9 and 0ce7654, which hold their record rows: SIGNOFF PASS with 31 checks, the record check among them, all 29 steps each, and run M2's final DEFs. CI passed 38 of 38 steps at commit da9fcfb.
 
 Open, or resting on estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -679,6 +679,16 @@ One row per run that decided something. Each run is named by its stage and a num
      - 0
      - 6,600.0, 7,080.3, 6,493.5, 7,051.5
      - 1.3 and 2.3 with run M1's final DEFs; 3.1 at 78.5 ps from clk_core to clk_div2; 2.3's floorplan check fails its orientation rule on slice 7's SRAM
+   * - M3
+     - 5bde5f9, 0ce7654
+     - releases 3.1 and 4.1 repeated from clean clones with the record check (SIGNOFF PASS, 31 checks, record 18 of 18, 29 of 29 steps each)
+     - +30.2 (3.1), +31.8 (4.1)
+     - 0
+     - +13.0, +10.1 (FF)
+     - none left by detailed routing
+     - 0
+     - 6,493.5, 7,051.5
+     - final DEFs and pictures equal to run M2's
 
 Records:
 
@@ -747,4 +757,4 @@ Records:
 - B3, the sample latency of every release by input spacing, which corrects the specification's statement for the closest spacing: ``b3_latency_by_spacing.rst``
 - Y5, release 4.0 repeated with the power and drop estimates retired: ``y5_release_4_0_repeat.rst``
 - M1, the mend's tests before and after, and the trial layouts of releases 1.3, 2.3, 3.1 and 4.1: ``m1_mend_trial_layouts.rst``
-- M2, the release runs of releases 1.3, 2.3, 3.1 and 4.1, and CI: ``m2_release_runs.rst``
+- M2, the release runs of releases 1.3, 2.3, 3.1 and 4.1, and CI, with M3, the repeat of releases 3.1 and 4.1 with the record check: ``m2_release_runs.rst``

@@ -37,7 +37,7 @@ Each release was signed off by its target from a clean clone with an empty build
      - 29 of 29 in 2,813 s
      - ``ee2f7c77d237f676cd73...``
 
-Releases 1.3 and 2.3 passed the record check against the rows of their trial runs in run M1, and their final DEFs and pictures equal those runs'. Releases 3.1 and 4.1 wrote their record rows in these runs, since their layouts changed after run M1 (a frozen floorplan for both, the strip blockage for 4.1 and the root sizing of the ECO stage for 3.1), so their record check has not been run against rows of an earlier run. A repeat of releases 3.1 and 4.1 with the record check has not been run.
+Releases 1.3 and 2.3 passed the record check against the rows of their trial runs in run M1, and their final DEFs and pictures equal those runs'. Releases 3.1 and 4.1 wrote their record rows in these runs, since their layouts changed after run M1 (a frozen floorplan for both, the strip blockage and the averager's region for 4.1, and the root sizing of the ECO stage for 3.1), so their release runs had no rows of an earlier run to check against. Run M3 then repeated releases 3.1 and 4.1 with the record check against those rows (below).
 
 Sign-off lines
 --------------
@@ -191,3 +191,29 @@ CI
 
 - commit 5630be9: 37 of 38 steps passed in 1,703 s. ``taps72_floorplan_check`` failed on the upper averager SRAM's orientation (42 cells at its pin edge, 42 behind), the layout of the third 4.1 run of run M1.
 - commit da9fcfb, with the averager's region: 38 of 38 passed in 1,423 s, beside release 4.1's release run. The commits after it change documents, run records, record rows and pictures only.
+
+M3: releases 3.1 and 4.1 repeated with the record check
+--------------------------------------------------------
+
+Releases 3.1 and 4.1 wrote their record rows in run M2, so each was run again by its target, without ``--record``, from a clean clone of the commit that holds its rows, with an empty build folder and the lock in place. The two ran side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Sign-off
+     - Steps
+     - Final DEF
+   * - 3.1
+     - 5bde5f9
+     - SIGNOFF PASS, 31 checks, record 18 of 18
+     - 29 of 29 in 2,621 s
+     - ``9849a84503932df69e21...``, run M2's
+   * - 4.1
+     - 0ce7654
+     - SIGNOFF PASS, 31 checks, record 18 of 18
+     - 29 of 29 in 2,772 s
+     - ``ee2f7c77d237f676cd73...``, run M2's
+
+The pictures came out equal to the committed ones in both clones.

@@ -54,10 +54,10 @@ Current releases:
 
 - 1.3: commit 439ce15, runs M1 and M2. Release 1.2 with the mend, as a new layout in release 1.1's outline and pins at 1.125 GHz. Signed off. It replaces releases 1.1 and 1.2 in their slot.
 - 2.3: commit 439ce15, runs M1 and M2. Release 2.2 with the mend, as a new layout at 1.2288 GHz in release 1.1's outline and pins. Signed off, the current speed grade.
-- 3.1: commit 5630be9, run M2. Release 3.0 with the mend, as a new layout in release 3.0's compact outline, with its macros and pins. Signed off. It replaces release 3.0 in the compact slot.
-- 4.1: commit da9fcfb, run M2. Release 4.0 with the mend, as a new layout in release 4.0's outline, with its macros and pins. Signed off. It replaces release 4.0 in its slot.
+- 3.1: commit 5630be9, run M2, repeated at commit 5bde5f9 by run M3. Release 3.0 with the mend, as a new layout in release 3.0's compact outline, with its macros and pins. Signed off. It replaces release 3.0 in the compact slot.
+- 4.1: commit da9fcfb, run M2, repeated at commit 0ce7654 by run M3. Release 4.0 with the mend, as a new layout in release 4.0's outline, with its macros and pins. Signed off. It replaces release 4.0 in its slot.
 
-The commits after 439ce15 change only release 3.1's and 4.1's layout scripts, the tools page, documents, run records, record rows and pictures, so they build releases 1.3 and 2.3 as 439ce15 does. The commits after da9fcfb change documents, run records, record rows and pictures only. Releases 3.1 and 4.1 wrote their record rows in their release runs, and a repeat with the record check against those rows has not been run.
+The commits after 439ce15 change only release 3.1's and 4.1's layout scripts, the tools page, documents, run records, record rows and pictures, so they build releases 1.3 and 2.3 as 439ce15 does. The commits after da9fcfb change documents, run records, record rows and pictures only. Releases 3.1 and 4.1 wrote their record rows in their release runs, and run M3 repeated both from clean clones of 5bde5f9 and 0ce7654, which hold those rows: SIGNOFF PASS with 31 checks and the record check, every step passed, and the same final DEFs and pictures.
 
 Superseded releases, each signed off in its time and each carrying faults Q1 and Q2:
 
