@@ -191,6 +191,7 @@ CI
 
 - commit 5630be9: 37 of 38 steps passed in 1,703 s. ``taps72_floorplan_check`` failed on the upper averager SRAM's orientation (42 cells at its pin edge, 42 behind), the layout of the third 4.1 run of run M1.
 - commit da9fcfb, with the averager's region: 38 of 38 passed in 1,423 s, beside release 4.1's release run. The commits after it change documents, run records, record rows and pictures only.
+- commit 66b5fa0, after runs M2 and M3, on a machine with no other run: 38 of 38 passed in 1,588 s.
 
 M3: releases 3.1 and 4.1 repeated with the record check
 --------------------------------------------------------

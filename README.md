@@ -104,7 +104,7 @@ CI runs `bash .ci/run`, which calls the test command:
 
     make test
 
-CI runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the RTL of releases 1.1, 1.3 (which is release 3.1's) and 4.1, plays the mend's tests on releases 1.2, 1.3, 4.0 and 4.1 (`make mend-tests`), and takes releases 1.0, 3.1 and 4.1 through synthesis, floorplan and placement with the floorplan check and the early sign-off. It also runs the model's unit checks, checks the committed cases and release 4.1's nine-slice cases against their generator, runs release 2.3's four-state reset run, proves release 1.0's placed netlist equal to its RTL, flushes every scan chain, checks the crossing tables of releases 1.1 and 2.3, plays the rounding and coefficient register cases and the unit comparisons with their bad inputs, and checks release 3.1's pin table by edge against its generator. Release 2.3's bench and the layouts through placement of releases 1.3 and 2.3 are left to their release runs (`make lowpower-signoff`, `make grade22-signoff`). It ends with a line `N passed, M failed`. CI passed 38 of 38 steps in 1,423 s at commit da9fcfb in a fresh clone with an empty HOME, beside release 4.1's release run (run M2). At commit 5630be9 it had failed release 4.1's floorplan check, 37 of 38 in 1,703 s, which commit da9fcfb mended.
+CI runs sign-off's lock, design, bench, mutant and coverage checks and the four-state reset run on the RTL of releases 1.1, 1.3 (which is release 3.1's) and 4.1, plays the mend's tests on releases 1.2, 1.3, 4.0 and 4.1 (`make mend-tests`), and takes releases 1.0, 3.1 and 4.1 through synthesis, floorplan and placement with the floorplan check and the early sign-off. It also runs the model's unit checks, checks the committed cases and release 4.1's nine-slice cases against their generator, runs release 2.3's four-state reset run, proves release 1.0's placed netlist equal to its RTL, flushes every scan chain, checks the crossing tables of releases 1.1 and 2.3, plays the rounding and coefficient register cases and the unit comparisons with their bad inputs, and checks release 3.1's pin table by edge against its generator. Release 2.3's bench and the layouts through placement of releases 1.3 and 2.3 are left to their release runs (`make lowpower-signoff`, `make grade22-signoff`). It ends with a line `N passed, M failed`. CI passed 38 of 38 steps in 1,588 s at commit 66b5fa0 in a fresh clone with an empty HOME on a machine with no other run (run M2's record), and in 1,423 s at commit da9fcfb beside release 4.1's release run. At commit 5630be9 it had failed release 4.1's floorplan check, 37 of 38 in 1,703 s, which commit da9fcfb mended.
 
 Each current release is signed off from a clean checkout to GDS by one target, which rebuilds the releases that it rests on, runs the project's own checks and the sign-off command, and writes the worst-path table. The targets read the repository's history for their base checks.
 
